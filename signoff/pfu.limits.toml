@@ -1,0 +1,77 @@
+kind = "block"
+kit = "asap7"
+cells = 160000                        # twice the specification's estimate of 80,000
+
+[limits]
+ir_drop_pct = 2.4                     # 3% at 1.25 times full-load power, taken at 1.0 times
+
+[routing]
+top_layer = "M7"                      # M8 and M9 carry power only
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_64x64 = 1.1      # SRAM estimates for IR, an access every cycle
+macro_mw.fakeram7_64x21 = 0.4
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func", "mbist"]
+period_ns = 0.66667
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func", "mbist"]
+period_ns = 1.33334
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "l*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.267]
+output_ns = [0.0, 0.267]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "fab_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_line_rate_pct"        # FIGURE line_rate_pct of the workload run
+min = 99.5
