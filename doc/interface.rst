@@ -160,11 +160,13 @@ whatever the order of enables, disables and traffic. In particular:
 * Re-enabling a port that still holds beats returns only the slots that are
   neither outstanding nor occupied; the remaining beats return their credits
   as they leave.
-* Credit latency: once ``free`` has reached zero, a beat that leaves the
-  buffer in cycle ``t`` is returned as a credit on ``P_rx_crd`` by cycle
-  ``t + 3``. Counted as totals per class: credits returned up to cycle
-  ``t + 3`` are at least the initial size plus all slots freed up to cycle
-  ``t``, less those still free while the port was disabled.
+* Credit latency: take a cycle ``t0`` in which the port is enabled and
+  ``free`` of class ``c`` is zero. While the port stays enabled, the credits
+  of class ``c`` returned from ``t0`` up to cycle ``t + 3`` are at least the
+  beats of class ``c`` that left the buffer from ``t0`` up to cycle ``t``.
+  So every beat that leaves comes back as a credit within 3 cycles. Slots
+  freed by dropped beats are returned as well, one credit per cycle, but
+  are not bound by this rule.
 
 A beat "leaves" the buffer when it is read for forwarding, which is never
 later than 2 cycles before it appears on ``P_tx_data`` of its egress.
@@ -383,12 +385,15 @@ Core reset (``rst_n``)
   with ``rst_n`` high); a link controller that leaves reset with the unit must
   not return credits before then. Link controllers reset their credit counts
   with the unit.
-* The AXI side sees the core reset through a register on ``axi_clk``. While it
-  is seen, ``awready``, ``wready`` and ``arready`` are low; a transfer already
-  accepted whose core access has not completed is answered with SLVERR. A
-  response already waiting (``bvalid`` or ``rvalid`` high) is held until it is
-  taken. Accesses are accepted again within 8 ``axi_clk`` cycles after
-  ``rst_n`` rises.
+* The AXI side sees the core reset through a register on ``axi_clk`` that
+  samples the pipelined core reset, so the AXI handshake never changes
+  asynchronously. While the reset is seen, ``awready``, ``wready`` and
+  ``arready`` are low. A transfer accepted in the few cycles before it is
+  seen, or accepted earlier with its core access not yet completed, is
+  answered with SLVERR and never reaches the core registers. A response
+  already waiting (``bvalid`` or ``rvalid`` high) is held until it is taken.
+  Accesses are accepted again within 8 ``axi_clk`` cycles after ``rst_n``
+  rises.
 
 AXI reset (``axi_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

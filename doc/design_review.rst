@@ -1,0 +1,234 @@
+Cantan-PFU design review
+========================
+
+Before any design work the plan was reviewed by reviewers who had no part in
+writing it. They were given only the requirements and the plan, and their
+task was to break it. They worked concrete cases through it step by step,
+recomputed its budgets, and reported only faults that they could show with a
+failing case. Each finding was then fixed in the plan, which is now Cantan-PFU
+design specification, or kept with the reason why no fix exists.
+
+Rows 1 to 13 come from the first review and rows 14 to 19 from a second
+review of the revised plan. Rows 20 and 21 are changes that we made to the
+architecture afterwards, which went through the same review. Bench runs are
+named as in Cantan-PFU design specification, Verification, and the Murphi
+models run with ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A per-class pool cap of ``POOL_ENTRIES - 2`` is 1 or 2 entries at a
+       pool of 3 or 4, so a three-beat message is never granted and the
+       egress hangs. At 7 entries a class without link credits holds 5
+       entries and a three-beat message of another class waits behind it.
+       With a 5-cycle pool-credit loop, 5 entries carry three-beat messages
+       at only 60% of line rate.
+     - serious
+     - Grants take whole messages against pool entries. A message whose
+       class lacks link credits for all its beats is granted only if 3
+       entries stay free. The loop is counted edge by edge at 5 cycles, so 7
+       entries give full rate with none to spare (Egress pool sizing, Class
+       isolation).
+     - Murphi models (class isolation, deadlock), ``starve``,
+       ``line_rate_pct`` in ``workload``
+   * - 2
+     - After reset a link holds 22 request credits for the partition
+       22/21/21. Software disables the port, widens class 0 and enables it
+       again, and the port returns 32 more, so the link holds 54 credits for
+       32 slots and overwrites beats not yet read. A disable in the middle of
+       a message leaves half of it in the buffer.
+     - serious
+     - Outstanding credits are counted per class through disable and enable,
+       enable and disable act only between rx messages, and ports leave reset
+       disabled. Row 14 completes the credit rule.
+     - ``config``, with the link model checking its credits against the
+       partition, pipeline model
+   * - 3
+     - An idle egress has its slice gate off. A link credit pulse arrives on
+       ``l3_tx_crd[1]``, the counter is not clocked and the credit is lost.
+       Repeated, this drains the counters and traffic to that egress stops.
+     - serious
+     - ``P_tx_crd`` is captured in registers on the trunk ahead of the slice
+       gate, and a captured credit opens the egress gate for the next cycle
+       (Clock gating).
+     - ``idle`` and ``partial``, with credit pulses into gated egresses
+       followed by traffic that needs them
+   * - 4
+     - A table read waits behind traffic and a core reset forgets it, so
+       ``RVALID`` never rises. An AXI reset alone leaves a write pending in
+       the core, and its late answer completes the host's next access. Single
+       pulses between the 2:1 clocks are missed or seen twice, depending on
+       the phase.
+     - serious
+     - Four-phase request and acknowledge. A request not yet started is
+       cancelled when it drops, a started one completes without an answer,
+       and a transfer accepted while the core is in reset gets SLVERR
+       (Clocks).
+     - ``resets``, with each reset alone in every cycle of an AXI transfer
+       and an access right after each reset
+   * - 5
+     - BIST is started while ``l0`` forwards to ``fab``. BIST takes over the
+       macros, beats are lost and the tables are left holding March data.
+     - serious
+     - BIST start is accepted only while every port is disabled in effect and
+       every ingress and egress is empty, and gets SLVERR otherwise. Software
+       rewrites the tables after BIST.
+     - ``mbist``, with a start attempted mid-traffic
+   * - 6
+     - Single-beat snoops from ``l0`` to ``l1`` in one class. The grant at E4
+       reaches the slice after E4, so the next request is registered at E5
+       and granted at E6, which is half rate. Mixing classes hides this.
+     - serious
+     - The allocator keeps the head and the next message of every input and
+       class, so a one-beat grant is followed by the next one in the next
+       cycle (Allocator).
+     - ``single``
+   * - 7
+     - Partial load moves 2 beats per cycle each way against 5 at full load,
+       so the data path alone is 40% of full-load power before any fixed
+       power is added, against a limit of 35%. With independent uniform
+       destinations full load saturates near 76% per port, and the ratio
+       would be about 53%.
+     - serious
+     - No fix within the requirements. Full load is every port at line rate
+       in both directions (a fresh derangement per epoch), gating is per
+       port, and fixed power is kept low. The ratio is measured in the next
+       layout pass and, if it misses, listed with this cause (Power).
+     - own power-ratio script on ``workload``, ``idle`` and ``partial``
+   * - 8
+     - Full-load power for IR was taken from independent random destinations,
+       which carry about 76% of line rate. A drop of 2.4% at that power does
+       not stand for 3% at 1.25 times full load.
+     - serious
+     - Full load is the line-rate ``workload`` run, which gives both
+       ``line_rate_pct`` and the power window (Power grid and IR drop).
+     - sign-off power and IR on ``workload``
+   * - 9
+     - The 1,300 crossbar wires need a band of 36 to 51 um at 36.5 tracks per
+       um of M4 and M6. With the north band and the macro row that is 107 of
+       the 110 um height, leaving no room for the rest.
+     - minor
+     - The buses run on M6 over the north band and the macros and on M4
+       where free, with the tracks budgeted in the floorplan. Selection at
+       the slice boundaries (1,040 wires at the middle cuts) is the fallback
+       (Crossbar tracks).
+     - first global route, congestion map and overflow in runs/
+   * - 10
+     - The register file's VDD and VSS are M4 stripes across its width, under
+       an M4 obstruction. An M4 ring around the macro would short them.
+     - minor
+     - M5 straps over each macro, with vias onto its stripes (Power grid and
+       IR drop).
+     - sign-off power and IR on ``workload``, with the grid and short checks
+   * - 11
+     - A request partition of size 2 never admits a three-beat request, and
+       overlapping windows let one class overwrite another.
+     - minor
+     - A partition write gets SLVERR and no effect for a size below 3, a
+       window past slot 63, an overlap, or a size below the credits
+       outstanding (Partition checks).
+     - ``config``, ``errors``
+   * - 12
+     - For the depth of the reset pipeline after ``rst_n`` falls,
+       ``tx_valid`` and ``rx_crd`` can still pulse. At release, one side's
+       credits can arrive a cycle before the other side leaves reset.
+     - minor
+     - Outputs that accept or return are held off by the synchronizer output
+       directly, and credit capture starts at a fixed edge after release
+       (Resets). Row 16 fixes the edge.
+     - ``resets``, at minimum length, alone and together, from a random start
+   * - 13
+     - With a partition of 22, the initial credits take 22 cycles, so a
+       checker of the 3-cycle credit bound fails during initialization.
+     - minor
+     - The bound applies once the initial credits are out.
+     - credit checker in every bench run, armed after the initial credits
+       (``workload``, ``config``)
+   * - 14
+     - A port holds 10 request beats behind a blocked egress and its link
+       holds no credits. Disable and enable return ``size - outstanding`` =
+       22 credits, so the link sends 22 beats into 12 empty slots and
+       overwrites the 10 that wait.
+     - serious
+     - One rule for every case: ``free = size - outstanding - occupied``, and
+       one credit per cycle while ``free`` is above zero. It covers initial
+       credits, leaving beats, dropped beats and re-enable, and re-enable
+       never over-returns (Credits).
+     - ``config``, re-enable with beats held, pipeline model
+   * - 15
+     - Two inputs send to one egress, one a stream of one-beat messages and
+       the other a three-beat message. Each entry or link credit that comes
+       back is taken by a one-beat message, so 3 are never free at once and
+       the long message waits forever. Within one class the same happens
+       when link credits arrive one at a time.
+     - serious
+     - Egress reservation. A refused long message whose turn has come
+       reserves the arriving link credits of its class, and once it has them
+       all, holds other grants to that egress until enough entries are free
+       (Long messages).
+     - ``starve``, message-level model
+   * - 16
+     - A link controller leaves reset with the unit and returns a credit in
+       the first cycles after release. The capture register takes it while
+       the counters are still held by the pipelined reset, and the credit is
+       lost.
+     - serious
+     - Hold-offs are asserted by the synchronizer output but released only
+       after the pipelined reset has ended everywhere. ``P_tx_crd`` is
+       counted from the 8th edge after release, which Cantan-PFU interface
+       specifies for the link controller (Resets).
+     - ``resets``
+   * - 17
+     - A core reset alone drops the AXI ``ready`` outputs at an arbitrary
+       point of the ``axi_clk`` cycle, so the host can see a handshake that
+       the slave did not take, or the reverse.
+     - serious
+     - The AXI side sees the core reset only through a register on
+       ``axi_clk``. Only ``axi_rst_n`` forces the AXI ``valid`` outputs low,
+       and a response already waiting is held until taken. The minimum reset
+       length covers the handshake (Resets, Minimum reset lengths).
+     - ``resets``
+   * - 18
+     - After a BIST start has been accepted, a ``PORT_ENABLE`` write enables
+       a port whose buffers BIST is driving, or a table write lands in a
+       macro in the middle of March C-.
+     - serious
+     - From the acceptance of the start until BIST ends, ``PORT_ENABLE``
+       writes and table accesses get SLVERR without effect (Table access).
+     - ``mbist``, with enable and table accesses during BIST
+   * - 19
+     - Under line-rate single-beat traffic the parser looks up in every
+       cycle. A table access never gets its cycle, the AXI port waits
+       forever and no other register can be reached.
+     - serious
+     - The slice waits at most 32 cycles for a free table cycle, then the
+       access gets SLVERR without effect (Table access).
+     - ``single``, with table accesses under the traffic
+   * - 20
+     - A request raised on the header is granted before later beats arrive.
+       A framing error or a beat without credit in beat 2 or 3 is then found
+       after the header has left, and a broken message reaches the egress
+       link.
+     - serious
+     - A message is offered to the allocator only when complete, so an error
+       in any beat can drop the whole message. Pin to pin becomes 8 cycles
+       for three-beat messages, which uses the whole limit, and stays 7 for
+       one and two beats (Pipeline and latency).
+     - ``errors``, latency checker in ``single`` and ``workload``,
+       pipeline model
+   * - 21
+     - Dropping only the faulty beat leaves a header without its end in the
+       buffer. The credits of dropped beats are never returned, so every
+       error costs the link credits until it stops.
+     - serious
+     - Errors drop the whole message. Every received beat is counted in
+       ``DROP_COUNT``, and the slots and credits of all its beats are freed,
+       so upstream loses no credit (Credits).
+     - ``errors``, message-level model

@@ -1,0 +1,838 @@
+Cantan-PFU design specification
+===============================
+
+Cantan-PFU forwards CCIX messages between the four links of a die (``l0`` to
+``l3``) and its coherent fabric stop (``fab``) without involving the local home
+agent. It is one flat ASAP7 block of about 80,000 cells and 25 SRAM macros,
+closed at 1.5 GHz at SS, 0.63 V and 100 C. Five identical port slices are
+joined by a separable allocator and a 5x5 crossbar. An AXI4-Lite port on a
+half-rate clock programs the routing tables and buffer partitions and starts
+memory BIST.
+
+Everything seen at the pins and in the registers is specified in Cantan-PFU
+interface, and we do not repeat it here.
+
+Figures marked *(estimate)* rest on the SRAMs' abstract views, which have a
+typical Liberty only (used with a 10% derate) and no GDS. Figures not yet
+measured are marked *measured in run ...* and are filled in from that run.
+
+Structure
+---------
+
+================================ ==================== ==========================================
+Instance                         Module               Contents
+================================ ==================== ==========================================
+``g_port[p].u_port``             pfu_port             one slice, p = 0 to 3 for the links, 4 for fab
+``u_port.u_ingress``             pfu_ingress          rx register, parser, checks, pointers,
+                                                      route array, credit counters
+``u_ingress.u_buffer``           pfu_ingress_buffer   four fakeregfile_64x64 (``g_bank[b]``)
+``u_ingress.u_table``            pfu_route_table      one fakeram7_64x21
+``u_port.u_egress``              pfu_egress           pool, link credit counters, tx register
+``u_allocator``                  pfu_allocator        separable allocator and credit accounting
+``u_crossbar``                   pfu_crossbar         five 5:1 muxes of 260 bits
+``u_axi_slave``                  pfu_axi_slave        AXI4-Lite protocol on ``axi_clk``
+``u_csr``                        pfu_csr              registers on ``clk``
+``u_mbist``                      pfu_mbist            March C- over all 25 macros
+================================ ==================== ==========================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers pfu_sram_2p_64x64,
+pfu_sram_1p_64x21, pfu_clock_gate, pfu_sync and pfu_reset_sync.
+
+Port slice
+~~~~~~~~~~
+
+A slice holds the ingress and the egress of one port and fills one column of
+the floorplan under that port's fifth of the north edge. It registers the BIST
+bus once (``bist_sel_q`` and the rest) before the bus fans out to its five
+macros, and it reports its enable in effect and its empty flags to the
+control. Every partition and table check is made in the slice, which also
+holds the partition registers.
+
+Ingress
+~~~~~~~
+
+The rx register takes every beat. The parser reads the class, the length and
+either the target ID (requests and snoops) or the requester ID (responses)
+from the header, and the table is read with that ID in the next cycle. Beats
+are written at the tail of their class queue as they arrive, and a route array
+in flops, indexed by buffer slot, keeps the egress and length of every header.
+The ingress checks each message for class, route, credit and framing, and
+offers it to the allocator only once its last beat has arrived and passed. A
+message that fails is dropped whole and the class tail is wound back to its
+first slot, so a broken message never reaches an egress. The ingress keeps
+the credit counters of its three classes (see Credits).
+
+Buffer partitions
+~~~~~~~~~~~~~~~~~
+
+The buffer holds 64 beats of 256 bits in four two-port banks, bank ``b``
+holding bits ``[64b+63:64b]``, so one beat can be written and one read in every
+cycle. Each class is a circular queue in its window ``[base, base+size)``,
+with head and tail pointers that carry a wrap bit. The windows are static
+while a port is enabled, so no class can take a slot of another. Their reset
+values and the checks on a write are given under Partition checks.
+
+Route table
+~~~~~~~~~~~
+
+Each slice has one single-ported 64x21 table, read by the parser for every
+header of an enabled port and written or read from AXI in a cycle that the
+parser does not use (see Table access). The entry layout is in Cantan-PFU
+interface, Routing table. The table is not reset. A route is used only if its
+valid bit is set and its egress is 0 to 4.
+
+Allocator
+~~~~~~~~~
+
+The allocator is separable and input-first. Each input picks one of its
+eligible classes in round-robin order, then each egress picks one of the
+inputs that chose it in round-robin order, all in one cycle. A grant holds
+the egress and the input for the whole message. For each input and class the
+allocator keeps the route and length of the head message and of the one
+behind it, so a one-beat grant can be followed by the next grant in the next
+cycle. For each egress it keeps the free pool entries, the link credits of
+each class net of beats granted and not yet sent, one reservation per class
+and the hold flag (see Egress pool sizing and Long messages).
+
+Crossbar
+~~~~~~~~
+
+Each egress has one 5:1 mux of 260 bits (data, class, sop and eop), placed in
+its own slice and selected by the grant, delayed to meet the data. Its inputs
+are the read-data registers of the five slices, which sit beside their buffer
+macros. Every ingress bus therefore runs the full width of the die (see Crossbar
+tracks).
+
+Egress pool
+~~~~~~~~~~~
+
+The pool holds ``POOL_ENTRIES`` beats of 260 bits in flops, behind leaf clock
+gates per entry. Beats keep their order within a class, and a message is sent
+only when the egress holds link credits of its class for every beat, so tx
+beats of one message are always on consecutive cycles. A beat goes straight
+into the tx register when nothing older of its class waits and the tx side is
+free, and into the pool otherwise. The egress counts link credits per class
+up to 127. ``P_tx_crd`` is captured in registers on the clock trunk, ahead of
+the slice gate.
+
+Control
+~~~~~~~
+
+``pfu_axi_slave`` runs the AXI4-Lite protocol on ``axi_clk``. It answers a
+partial ``wstrb`` with SLVERR itself and passes every other access to
+``pfu_csr`` on ``clk`` by a four-phase request and acknowledge. The csr
+decodes the address, holds ``PORT_ENABLE``, the error and drop registers and
+the BIST control, and forwards partition writes and table accesses to the
+slice. The register map is in Cantan-PFU interface, Registers.
+
+Memory BIST
+~~~~~~~~~~~
+
+``pfu_mbist`` runs March C- over all 25 macros at once, one operation per
+cycle, since the table macro has a single port. March C- takes 10 operations
+per word, so 64 words take 640 cycles, plus a few cycles for the bus
+registers and the compare, well inside the 2,000 cycles that the interface
+allows. Each wrapper has a 2:1 mux in front of its macro pins and a sticky
+fail flag. A plusarg of the SRAM models sticks one bit of one macro, so a
+bench run can show that BIST finds it. Every macro enable is low in every
+cycle without an access, in the data path and in BIST alike.
+
+Pipeline and latency
+--------------------
+
+En is the nth rising edge of ``clk`` after the header is on the rx pins
+(cycle 0). The table below follows a header that finds its class queue empty,
+its egress free and link credits waiting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - Edge
+     - Registered at this edge
+     - Place
+   * - E1
+     - header in the rx register (leaf gate enabled by ``P_rx_valid``)
+     - north band, trunk clock
+   * - E2
+     - beat written at the class tail, table address and ``ce`` taken by the
+       table macro
+     - macro row
+   * - E3
+     - table data decoded to an egress, route array written, request
+       registered if the message is complete
+     - south band
+   * - E4
+     - grant
+     - allocator
+   * - E5
+     - buffer read at the class head (the beat leaves the buffer),
+       ``P_rx_crd`` pulse
+     - macro row, south band
+   * - E6
+     - read data beside the macros (crossbar input register)
+     - macro row channels
+   * - E7
+     - crossbar output into the tx register, or into the pool
+     - north band
+
+After E7 the header is on the ``P_tx`` pins, in cycle 7. Later beats follow
+one per cycle. Because a message is offered only when complete, its length
+sets the edge of the request:
+
+====== ============================================ ================= =====
+Length Request registered                           Header on tx pins Limit
+====== ============================================ ================= =====
+1      E3                                           cycle 7           8
+2      E3 (the eop beat is in the rx register       cycle 7           8
+       after E2)
+3      E4 (the eop beat is in the rx register       cycle 8           8
+       after E3)
+====== ============================================ ================= =====
+
+Three-beat messages use the whole limit, so no stage can be added anywhere on
+this path. The credit of a beat is registered at E5 together with its read,
+so it is on ``P_rx_crd`` in the cycle in which the beat leaves the buffer,
+3 cycles inside the bound. While a port is enabled, every cycle in which a
+beat of class ``c`` is read has a pulse on ``P_rx_crd[c]``.
+
+Three paths cannot be pipelined, because each is one of the stages above. The
+macro figures are from the typical view with the 10% derate.
+
+============ ======================================================= ==================================
+Path         Content                                                 Budget at 667 ps, 20 ps uncertainty
+============ ======================================================= ==================================
+E2 to E3     table clock-to-output, ID decode, route array and       647 ps less the macro's 240 ps
+             request registers                                       *(estimate)*, about 400 ps
+E3 to E4     request wires to the middle of the die, allocation,     647 ps, with wires of up to
+             grant register                                          half the width
+E4 to E5     grant wires back to the slice, head pointer select,     647 ps less the macro's 55 ps
+             BIST mux, macro setup, credit register                  setup *(estimate)*, about 590 ps
+============ ======================================================= ==================================
+
+Throughput
+----------
+
+Line rate is one beat per port per cycle in each direction, so
+256 bit x 1.5 GHz = 384 Gbit/s = 48 GB/s per link each way. Three things keep
+an egress at that rate:
+
+* the next-message copy in the allocator, so one-beat grants follow each
+  other without a gap;
+* a pool deep enough for the pool-credit loop (below);
+* full load defined as every ingress sending to a fresh derangement of the
+  ports in each epoch, so every egress is offered one beat per cycle.
+
+Independent uniform destinations saturate an input-queued switch well below
+line rate, so the ``random`` run serves as a contention test and not as full
+load.
+
+Egress pool sizing
+------------------
+
+Pool entries are our own credits toward an egress. The allocator takes one
+per beat at the grant and gets it back only when the beat has left the pool.
+Counted edge by edge for a beat that goes straight to the tx register:
+
+==== ===============================================================
+Edge Step of the pool-credit loop
+==== ===============================================================
+E4   grant registered, the allocator takes the message's entries
+E5   buffer read
+E6   crossbar input register
+E7   beat into the tx register, its entry freed, release registered in
+     the egress
+E8   release registered at the allocator, in the middle of the die
+E9   first grant that can use the entry again
+==== ===============================================================
+
+The loop is therefore 5 cycles, and the entry of a beat that flowed in cycle
+``t`` can be granted again at ``t + 5``. At one beat per cycle, a grant thus
+finds the beats of the 4 cycles before it still holding their entries. It
+also needs all ``L`` entries of its message at once, although its later beats
+flow 1 and 2 cycles later. Full rate needs
+
+    entries >= (loop - 1) + L = 4 + 3 = 7
+
+for messages of up to 3 beats. Seven entries, the default, have no spare, so
+any stage added to the loop costs line rate and the loop must stay at exactly
+5 cycles.
+
+With fewer entries the pool-credit loop sets the rate of any egress that is
+offered a beat every cycle, contended or not. With 3 entries:
+
+* one-beat messages reuse each entry every 5 cycles, 3/5 = 60%;
+* three-beat messages wait for all 3 entries, which come back at 5, 6 and 7
+  cycles, so 3 beats every 7 cycles, 43%;
+* two-beat messages leave one entry stranded and get 2 beats every 5 cycles,
+  40%.
+
+So 3 entries give about half rate. The requirements' cell estimates (80,000
+at 7 entries, 53,000 at 3) put one entry at about
+(80,000 - 53,000) / (4 x 5) = 1,350 cells.
+
+We synthesize first at 7. If that comes out above about 110,000 cells, the
+largest flat ASAP7 block that sign-off fits, we take the largest value that
+fits. The line-rate goal of the ``workload`` run holds only at 7.
+
+=================================== ==========================================
+First synthesis at 7 entries        *measured in run ...* cells
+``POOL_ENTRIES`` chosen             *filled in from that run*
+=================================== ==========================================
+
+Class isolation
+~~~~~~~~~~~~~~~
+
+A message of ``L`` beats is granted to an egress only when the pool has ``L``
+free entries and either its class holds link credits for all ``L`` beats, net
+of beats already granted, or at least 3 entries stay free after the grant.
+Beats without link credits wait in the pool, so a class whose link credits
+have stopped can fill the pool only down to 3 free entries. Three entries
+hold the longest message, and a message whose class has its link credits
+leaves the pool within the loop, so the other two classes always get
+through. At 3 entries the second branch never applies, and only messages
+with link credits are granted.
+
+Long messages
+~~~~~~~~~~~~~
+
+Whole-message grants alone can starve a long message. One-beat messages from
+other inputs take each pool entry and each link credit as it comes back, so
+a three-beat message never sees 3 of either at once. This also happens within
+one class when the link returns credits one at a time.
+
+Each egress therefore keeps one reservation per class. In each cycle the
+egress looks at the inputs in round-robin order from its pointer. The first
+head message that is longer than one beat and is refused takes the
+reservation of its class, if no other message holds it. From then on:
+
+* link credits of that class at that egress count for the reserving message
+  only, and other messages of the class to that egress are not eligible;
+* once its class holds credits for all its beats, the egress holds every
+  other grant until the pool has enough free entries, then grants it and
+  clears the reservation and the hold.
+
+Only one hold is active at an egress at a time. A single reservation per
+egress is not enough, because a class whose link credits have stopped could
+keep it and leave the long messages of the other classes unprotected. The
+wait is bounded, because credited beats leave the pool within the loop and
+the three-free rule leaves at least 3 entries that only credited beats use.
+
+Credits
+-------
+
+Credits count beats. For each class the ingress keeps ``size``,
+``outstanding`` (credits given upstream and not yet used), ``occupied``
+(slots holding a beat) and
+
+    free = size - outstanding - occupied
+
+and while the port is enabled it returns one credit per cycle whenever
+``free`` is above zero. The moves between the three counts are listed in
+Cantan-PFU interface, Credits. The same rule gives the initial credits after
+reset or a partition write, the credit of a leaving beat, the slots of a
+dropped message, and the credits on re-enable.
+
+Re-enable never over-returns. The counts are kept through disable and
+enable, and a credit is only ever taken from ``free``, so
+``outstanding + occupied <= size`` at all times and the link can never hold
+more credits than there are empty slots. For example, with a partition of 22,
+no credits outstanding and 10 beats held behind a blocked egress, re-enable
+returns 12 credits and the other 10 follow as those beats leave. Returning
+``size - outstanding`` would have given 22, and the link would have
+overwritten 10 unread beats.
+
+Enable and disable take effect only between messages on rx. A disabled port
+returns no credits and drops what arrives, and a dropped beat that carried a
+credit moves its slot from ``outstanding`` to ``free``.
+
+Partition checks
+~~~~~~~~~~~~~~~~
+
+After core reset the windows are class 0 at base 0 size 22, class 1 at base 22
+size 21 and class 2 at base 43 size 21. A partition write is refused with
+SLVERR and changes nothing unless all of these hold:
+
+========================================= ==============================================
+Check                                     Reason
+========================================= ==============================================
+port disabled in effect and ingress empty the pointers restart at ``base`` without
+                                          losing a beat
+size at least 3                           a three-beat message needs 3 credits at once,
+                                          so a smaller class could never receive one
+base + size at most 64                    the window must lie in the buffer
+no overlap with the other two windows     one class would overwrite another
+size not below ``outstanding``            the link may still spend its old credits
+========================================= ==============================================
+
+An accepted write sets ``free`` to ``size - outstanding``. The slice answers
+within 4 cycles of the request.
+
+Table access
+------------
+
+The table macro has one port and the parser has priority. An AXI table access
+takes the first cycle in which that port's parser does not look up, which is
+any cycle whose rx register holds no header of an enabled port. Only unbroken
+single-beat headers keep the table busy, and under line-rate single-beat
+traffic they can do so forever. The slice therefore counts 32 cycles from
+the request. If no free cycle has come by then, it answers with the timeout
+flag and the csr returns SLVERR without effect, so the AXI port and every
+other register stay reachable. The bound of 32 cycles (21 ns) keeps every AXI
+access short, and any gap in the traffic within it is used. A disabled port
+never looks up, so software that programs a table with its port disabled
+never waits.
+
+From the acceptance of a BIST start until BIST ends, table accesses and
+``PORT_ENABLE`` writes get SLVERR without effect.
+
+Clocks
+------
+
+================ ========= ========== =========================================
+Clock            Period    Source     Use
+================ ========= ========== =========================================
+``clk``          666.67 ps pin        core, every port except AXI
+``axi_clk``      1,333 ps  pin        AXI slave, divided by two outside
+both, ``shift``  10 ns     tester     scan shift at 100 MHz
+================ ========= ========== =========================================
+
+Uncertainty is 20 ps for setup and 8 ps for hold, with 5% on-chip variation
+(10% on the SRAM macros, whose view is typical only). Port budgets are link
+ports 267 ps, fabric port 333 ps and AXI 667 ps. SLVT cells are at most 28%
+of all cells, and LVT is unrestricted.
+
+``axi_clk`` comes from the ``clk`` source, and its rising edges coincide with
+every other ``clk`` rising edge. No clock is asynchronous, so the crossing
+between ``pfu_axi_slave`` and ``pfu_csr`` is timed as synchronous. Every path
+across it gets one ``clk`` period in the worst alignment. The two clock trees
+are built to the same insertion delay at the crossing registers, which sit
+together in the south band.
+
+The crossing uses a four-phase request and acknowledge. Neither side knows
+which ``clk`` edge lines up with an ``axi_clk`` edge, because the divider's
+phase is not defined after reset. A one-``clk`` pulse can fall between two
+``axi_clk`` edges and be missed, and a one-``axi_clk`` pulse spans two ``clk``
+edges and is seen twice. A level held until the other side answers is seen
+exactly once whatever the phase. Address and data are held stable while the
+request is up, so they are ordinary timed paths. The csr raises ``ack`` only
+while ``req`` is high. A request that it has not started is cancelled when
+``req`` falls, and one that it has started completes without ``ack``, which
+discards the answer.
+
+Resets
+------
+
+What each reset does at the pins is given in Cantan-PFU interface, Resets.
+Internally, both resets work the same way:
+
+* ``rst_n`` and ``axi_rst_n`` each enter a ``pfu_reset_sync`` on their own
+  clock (asynchronous assertion, release after two edges, bypassed by
+  ``test_mode``);
+* behind it a two-stage pipeline of plain flops (one beside the synchronizer,
+  one at the root of each unit) carries a synchronous reset, because the
+  ASAP7 scan flops have no asynchronous reset;
+* a hold-off per domain is asserted directly by the synchronizer output and
+  released by a five-flop chain, so it ends only after the pipelined reset
+  has ended everywhere.
+
+The core hold-off forces ``P_rx_crd`` and ``P_tx_valid`` low after their
+registers and blocks the capture of rx beats and ``P_tx_crd``. The AXI hold-off
+forces every AXI ``ready`` and ``valid`` output low. Signals between the
+domains (``req``, ``ack`` and the core reset seen by the AXI side) are cleared
+by the pipelined reset only, so the other domain never samples an
+asynchronous edge.
+
+The AXI side sees the core reset as the csr's own pipelined reset, a ``clk``
+register, registered once on ``axi_clk``. It can then never see the core
+leave reset before the csr has. While it sees the core in reset, its
+``ready`` outputs are low and an accepted transfer whose core access has not
+completed is answered with SLVERR. A response already waiting is held until
+it is taken, and only ``axi_rst_n`` forces the AXI ``valid`` outputs low.
+
+Release of the core reset, with edge 1 the first ``clk`` rising edge with
+``rst_n`` high:
+
+====== ============================================================
+Edge   Event
+====== ============================================================
+1, 2   synchronizer stages
+3, 4   reset pipeline stages, edge 4 the last at which a flop is held
+5      logic runs, ports disabled
+7      hold-off chain ends
+8      first capture of ``P_tx_crd``, counted at edge 9
+====== ============================================================
+
+A credit captured before the counters run would be lost, so the capture
+starts 3 edges after the last pipelined reset. The link controller must not
+return credits before edge 8, as Cantan-PFU interface, Integration notes
+says.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Each reset must last until every flop behind it has taken a reset edge and
+the four-phase handshake is idle. We count the worst chain of each, in edges
+of its own clock after the reset pin falls.
+
+``rst_n``, in ``clk`` edges:
+
+===================================================================== =====
+Step                                                                  Edge
+===================================================================== =====
+synchronizer output low, hold-offs act at once                        0
+pipelined reset at every unit                                         2
+slice-gate enable registers forced on                                 3
+every gated flop takes its reset                                      4
+AXI side's register sees the csr's reset (next ``axi_clk`` edge)      4
+AXI side drops ``req`` and its readies at its next edge               6
+csr, still in reset, sees ``req`` low                                 7
+===================================================================== =====
+
+``axi_rst_n``, in ``axi_clk`` edges:
+
+===================================================================== =====
+Step                                                                  Edge
+===================================================================== =====
+synchronizer output low, AXI ``ready`` and ``valid`` low at once      0
+pipelined reset at every AXI flop, ``req`` low                        2
+csr sees ``req`` low at its next ``clk`` edge                         3
+gated AXI flops (enable register, then gate) take their reset         4
+===================================================================== =====
+
+The longest chains are 7 ``clk`` and 4 ``axi_clk`` edges. We specify
+16 ``clk`` and 8 ``axi_clk`` cycles, at least twice each chain, so that a
+third pipeline stage added in the layout does not eat the margin. Both are
+10.7 ns, so one reset pulse from the die serves both domains.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 20 40
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+     - Case analysis
+   * - func
+     - 0
+     - 0
+     - 1.5 GHz and 750 MHz
+     - ``bist_sel_q`` = 0, the data path drives the macros
+   * - shift
+     - 1
+     - 1
+     - 10 ns both
+     - clock-gate test enables on, reset synchronizers bypassed
+   * - mbist
+     - 0
+     - 0
+     - 1.5 GHz and 750 MHz
+     - ``bist_sel_q`` = 1, BIST drives the macros
+
+Scan
+----
+
+Every flop outside the reset synchronizers is a scan flop. There are 16
+chains, stitched by location after the first global placement, and each
+chain holds flops of one clock domain only. No lockup latches are needed,
+because no chain crosses between ``clk`` and ``axi_clk``. All ``axi_clk``
+flops form one chain in the south band, and the ``clk`` flops are cut into
+15 chains of equal length, each a strip of the die ordered from the south
+edge up and back. No chain ends on the first stage of a synchronizer.
+
+ASAP7 ``SDFHx1`` has only a QN output, so each chain inverts once per flop and
+the scan shift test expects that parity. Clock-gate test enables are tied to
+``scan_en``, so every flop shifts in ``shift``.
+
+Our count from the register list is about 16,500 flops at 7 pool entries
+(1,820 of them in each slice's pool) and about 150 on ``axi_clk``. That gives
+15 ``clk`` chains of about 1,100 flops, or 11 us per load at 100 MHz, and one
+short ``axi_clk`` chain. Chain lengths: *measured in run ...*.
+
+Clock gating
+------------
+
+At least 95% of flops sit behind clock gates, in two levels.
+
+================= =========================================== ===================================
+Level             Where                                       Enable
+================= =========================================== ===================================
+slice gate        at each slice's branch point, ingress and   registered next to the gate,
+                  egress apart, and one each for allocator,   computed a cycle ahead
+                  csr, AXI slave and BIST
+leaf gate         register groups: pipeline stages, pool      from the group's own logic,
+                  entries, route array rows, rx data          in the same cycle
+================= =========================================== ===================================
+
+The slice gates sit near the root, so their clock arrives early, and an
+enable coming from a late leaf flop would lose that difference. Each slice
+gate therefore takes its enable from a register beside it, clocked from the
+same branch point, loaded one cycle before the gate must open. The ingress
+gate register loads ``P_rx_valid`` straight from the pin at E1, so the
+ingress is clocked at E2. The egress gate opens from the grant at E4, three
+cycles before the beat arrives. The allocator gate is open while any slice
+gate is.
+
+The rx registers and the ``P_tx_crd`` capture registers hang off the trunk
+ahead of the slice gates, because a beat or a link credit can arrive in any
+cycle. A captured credit opens the egress gate for the next cycle, in which
+the counter takes it.
+
+Ungated flops are the rx valid and ``P_tx_crd`` capture flops (20), the slice
+gate enable registers (14), the reset synchronizers, pipelines and hold-off
+chains (about 40). About 75 of 16,500, so the share is near 99.5%, against a
+limit of 825 ungated flops. Share: *measured in run ...*.
+
+Power
+-----
+
+The three bench runs give the activity, and the ratios are standard-cell power
+at the typical corner, from the final netlist with extracted parasitics, by
+one method for all three runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 10
+
+   * - Run
+     - Traffic
+     - Ratio limit
+   * - ``workload``
+     - every ingress at line rate, all classes, lengths 1 to 3, random data,
+       a fresh derangement of destinations per epoch
+     - reference
+   * - ``idle``
+     - links trained, credit returns only
+     - at most 15%
+   * - ``partial``
+     - ``l0`` to ``fab`` and ``fab`` to ``l0`` at line rate, the rest idle
+     - at most 35%
+
+Let ``F`` be the share of full-load power that is fixed (trunk clock,
+leakage, ungated flops). At idle every slice gate is closed, so the idle
+ratio is close to ``F`` and the limit asks for ``F`` below about 15%.
+
+Partial load cannot reach 35%. It moves beats on 2 of the 5 ingresses, 2 of
+the 5 egresses and 2 of the 5 crossbar buses, so the power that follows the
+beats is 2/5 = 40% of its full-load value, and
+
+    partial ratio = F + 0.4 x (1 - F) = 0.4 + 0.6 x F
+
+which is at least 40% for any ``F``, and about 49% at ``F`` = 15%. No gating
+gets below the 40% while power follows the beats moved. We gate per port and
+keep ``F`` as low as we can, and the ratio is measured from the first routed
+layout and listed with this cause if it misses.
+
+============ ====================== ==============================
+Ratio        Limit                  Result
+============ ====================== ==============================
+idle         at most 15%            *measured in run ...*
+partial      at most 35%            *measured in run ...*
+============ ====================== ==============================
+
+Power grid and IR drop
+----------------------
+
+Static drop is linear in current, so 3% at 1.25 times full-load power is
+3 / 1.25 = 2.4% at 1.0 times. Sign-off checks 2.4% per rail on the
+``workload`` power, which is 15 mV at 0.63 V. The block is hardened as one
+level, so the whole limit is its own.
+
+SRAM power for the analysis is the requirements' estimate, at an access every
+cycle: 20 x 1.1 mW = 22 mW for the buffer macros and 5 x 0.4 mW = 2 mW for the
+tables, 24 mW in all *(estimate)*.
+
+============ ===============================================================
+Layer        Use
+============ ===============================================================
+M1           followpins on every row
+M2, M3       stapling where needed
+M4           macro supply stripes only, inside the macros
+M5           straps, and straps over each macro with vias onto its M4 stripes
+M6           straps taking under 10% of the tracks, which the crossbar needs
+M7           straps
+M8, M9       wide straps, M9 under every bump
+============ ===============================================================
+
+An M4 ring around a buffer macro would short its M4 supply stripes, so the
+macros are fed from M5 only.
+
+Bumps are one array at a 50 um pitch, VDD and VSS alternating in a
+checkerboard, starting 25 um from the die's lower-left corner, each with one
+source point on the M9 strap under it. On a die of about 275 x 110 um that is
+columns at x = 25, 75, 125, 175 and 225 um and rows at y = 25 and 75 um, so
+10 bumps, 5 per rail. Worst drop: *measured in run ...*, an estimate while the
+SRAM power is one.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline comes from the first synthesis at 56% utilization, macros
+included, with the die at 2.5:1 and the long edge north. The plan's estimate
+is about 11,500 um2 of cells and 5,000 um2 of macros (20 x 8.36 x 28 um plus
+5 x 5.51 x 11.2 um = 4,990 um2 from the abstract views, *(estimate)*):
+
+    core area = (11,500 + 5,000) / 0.56 = 29,460 um2
+
+With a 1.08 um margin around the core and the die at 2.5:1, this gives a core
+of 272.7 x 108.0 um (400 rows of 0.27 um) and a die of about 274.9 x 110.2 um,
+at 56.0%. Synthesized area and outline: *measured in run ...*.
+
+The core is cut into three bands and five slice columns of
+272.7 / 5 = 54.5 um:
+
+=========== ========== ==========================================================
+Band        Height     Contents
+=========== ========== ==========================================================
+north band  about 39   rx and tx registers, parser, egress pool, crossbar mux of
+            um (36%)   each slice, ``P_tx_crd`` capture
+macro row   29.1 um    four buffer macros and the table of each slice, with
+                       the read-data registers in the channels
+south band  about 40   ingress control (pointers, route array, credit counters,
+            um         partition registers), allocator at the middle, control,
+                       AXI and BIST at the middle of the south edge
+=========== ========== ==========================================================
+
+The north band holds about 1,100 um2 of cells per slice: 1,820 pool flops at
+0.36 um2 (``SDFHx1``), 530 rx and tx flops, and the pool and crossbar muxes.
+At a density near the block's average of about 50% that is 2,200 um2, or
+40 um of a 54.5 um column, so we give it 36% of the core height. The macro
+row is the 28 um buffer macro with a 0.54 um halo above and below. These
+heights are set from the estimate and revisited after the first placement.
+
+North-edge pins
+~~~~~~~~~~~~~~~
+
+Each port has 264 inputs and 264 outputs, so 5 x 528 = 2,640 pins go north,
+each port in its own fifth of the edge and in the neighbors' order, which
+the pin-order file records. The rx side of a port (``P_rx_*`` and
+``P_rx_crd``, 264 pins) is on M5 and the tx side (``P_tx_*`` and
+``P_tx_crd``, 264 pins) on M7, bit by bit alternately, so ``rx_data[i]`` and
+``tx_data[i]`` sit side by side.
+
+========================================= ==========================================
+Item                                      Value
+========================================= ==========================================
+M5 pitch, M7 pitch (ASAP7 technology LEF) 0.048 um, 0.064 um
+edge per port                             54.5 um
+pins per layer per port                   264, one every 54.5 / 264 = 0.206 um
+in tracks                                 4.3 M5 tracks, 3.2 M7 tracks per pin
+least spacing (2 tracks)                  264 x 0.096 = 25.3 um on M5,
+                                          264 x 0.128 = 33.8 um on M7
+========================================= ==========================================
+
+Spread evenly, the pins leave 3 of every 4 M5 tracks and 2 of every 3 M7
+tracks free at the edge. A pin never sits on the track of a supply strap of
+its layer, and even at the least spacing the M7 side needs only 62% of its
+fifth. The south edge holds 144 pins (106 AXI, 32 scan, and the clocks,
+resets, ``scan_en`` and ``test_mode``) on M5 at 0.384 um, 55 um centered on
+the middle, with ``clk`` and ``axi_clk`` in the center.
+
+Slices and macros
+~~~~~~~~~~~~~~~~~
+
+Each slice column holds its four buffer macros in one row, mirrored in pairs
+so that the pin edges (the west edge, on M4) of each pair face a shared
+channel, and its table macro beside them at the south end of the row.
+
+=========================================== ===========
+Width in a slice                            um
+=========================================== ===========
+four buffer macros, 4 x 8.36                33.4
+table macro                                 5.5
+two pair channels and the table channel     15.6
+total                                       54.5
+=========================================== ===========
+
+The spare 15.6 um goes 40%, 40% and 20% to the two pair channels (6.2 um
+each) and the table channel (3.1 um). Each pair channel carries the address,
+data and enables of two macros and holds their 128 read-data registers,
+which are the crossbar input registers. M5 to M7 pass over the macros, which
+block M1 to M4.
+
+Crossbar tracks
+~~~~~~~~~~~~~~~
+
+Each ingress bus must reach all five egress muxes, so every vertical cut of
+the die carries all five buses, 5 x 260 = 1,300 wires. The horizontal layers
+offer 1 / 0.064 = 15.6 tracks per um on M6 and 1 / 0.048 = 20.8 on M4, 36.5
+together. A band for the buses alone would need 1,300 / 36.5 = 36 um at full
+use and about 51 um at 70%, which the outline does not have. The buses run
+east-west on M6 over the north band and the macro row instead, and on M4
+where it is free.
+
+============================= ======= ============ ============
+Region                        Height  M6 tracks    M4 tracks
+============================= ======= ============ ============
+north band                    39 um   609          812
+macro row                     29 um   455          blocked
+top 14 um of the south band   14 um   219          292
+============================= ======= ============ ============
+
+M6 over the north band and the macro row gives 1,064 tracks, about 960 after
+the straps. The other 340 wires need 26% of the 1,323 tracks of M4 in the
+north band and of M4 and M6 at the top of the south band. The first global
+route judges this, and its congestion map is kept with the run. If it fails,
+selection moves to the slice boundaries. A cut with ``w`` slices to the west
+and ``e`` to the east then carries 2 x min(w, e) x 260 wires, which is 1,040
+at the two middle cuts and 520 at the outer ones.
+
+Allocator, control and clock entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The allocator sits at the top of the south band at the middle of the die, so
+its request and grant wires reach at most half the width and the grant
+reaches the read logic of every slice in one cycle. Control, AXI and BIST sit
+at the middle of the south band next to their pins.
+
+The clock enters at the south middle, where the root is. The trunk runs north
+to the top of the south band and along a spine to a branch point at each
+slice center. Each branch point holds the slice's gates and their enable
+registers, and an ungated branch runs north through a macro channel to the
+rx and ``P_tx_crd`` capture registers in the north band. ``axi_clk`` has its
+own small tree in the south band.
+
+Verification
+------------
+
+The Murphi models (``make model``) come first: one at the message level for
+credits, class isolation, reservations and order, and one of the
+ingress-allocator-egress pipeline cycle by cycle. They check ownership of
+buffer slots and credits, data, order and deadlock. Their results, and what
+their writer had to decide, are recorded here when they have run: *measured
+in run ...*.
+
+The self-checking testbench is written from this note and Cantan-PFU
+interface by someone other than the RTL's author. Its checkers are active in
+every run: order within a class from each ingress to each egress, pin-to-pin
+latency of uncontended messages, the credit pulse of every read, the link
+credit counts against each partition, and the register answers.
+
+=============== ==================================================================
+Run             Case
+=============== ==================================================================
+``workload``    full load, ``line_rate_pct`` (at least 99.5%) and the power window
+``idle``        links trained, credit returns only, link credits into gated
+                egresses
+``partial``     ``l0`` and ``fab`` to each other at line rate
+``mbist``       March C- on all macros, start refused mid-traffic, enable and
+                table accesses refused during BIST
+``mbist_fault`` one stuck bit, found and reported in ``BIST_FAIL``
+``resets``      each reset alone and both, mid-traffic, at minimum length, from a
+                random start, in each cycle of an AXI transfer, and an access in
+                the first cycle after each
+``config``      enable, disable and partition writes mid-traffic, re-enable with
+                beats held, partition checks
+``errors``      every drop case, ``DROP_COUNT``, ``ERR_STATUS``, credits after drops
+``starve``      one egress starved of one class's link credits, long messages
+                against one-beat traffic
+``single``      one-beat messages in one class at line rate, table access under it
+``random``      independent uniform destinations, contention and order
+=============== ==================================================================
