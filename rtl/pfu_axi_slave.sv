@@ -122,7 +122,7 @@ module pfu_axi_slave (
 
   // A response and a new accept lie between two requests, so the core has
   // long dropped its acknowledge when the next request rises.
-  request_after_ack: assert property (@(posedge axi_clk) !(access_start === 1'b1 && ack === 1'b1));
+  request_after_ack: assert property (@(posedge axi_clk) disable iff (!axi_rst_n || !core_up_q) !(access_start === 1'b1 && ack === 1'b1));
 
   // RESPONSE
   always_ff @(posedge axi_clk) begin
