@@ -1,0 +1,2 @@
+set bist_select 0
+source constraints/functional.tcl

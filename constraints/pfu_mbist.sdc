@@ -1,0 +1,2 @@
+set bist_select 1
+source constraints/functional.tcl

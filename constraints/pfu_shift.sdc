@@ -1,0 +1,40 @@
+set clk_period 10000
+set axi_clk_period 10000
+source constraints/clocks.tcl
+
+# TEST PINS
+# Shift with the reset synchronizers bypassed, as the tester drives it.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set axi_clock [at_mean_arrival axi_clk]
+
+# SCAN
+set tester_budget [expr {0.3 * $clk_period}]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+set_input_delay {*}$core_clock -max $tester_budget [get_ports scan_in*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+set_output_delay {*}$core_clock -max $tester_budget [get_ports scan_out*]
+
+# FUNCTIONAL PORTS
+# Nothing is captured from the data ports while scan_en is 1. They take the tester budget of the scan pins.
+set core_inputs [get_ports -filter "direction == input" {l* fab_*}]
+set core_outputs [get_ports -filter "direction == output" {l* fab_*}]
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_input_delay {*}$core_clock -max $tester_budget $core_inputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+set_output_delay {*}$core_clock -max $tester_budget $core_outputs
+
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}$axi_clock -min 0 $axi_inputs
+set_input_delay {*}$axi_clock -max $tester_budget $axi_inputs
+set_output_delay {*}$axi_clock -min 0 $axi_outputs
+set_output_delay {*}$axi_clock -max $tester_budget $axi_outputs
+
+source constraints/resets.tcl
