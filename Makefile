@@ -1,0 +1,40 @@
+# Cantan-PFU build. Tool invocations live in tools/tools.mk; everything else names steps only.
+# Tools. The team synthesizes with gatesyn, places and routes with laypnr, simulates with Poppy
+# and checks equivalence with eqcheck; see tools/README.rst for versions and which tool runs each step.
+
+SHELL := /bin/bash
+CONFIG := signoff/pfu.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: help ci bench mutants lock early signoff model place floorplan-check FORCE
+help:
+	@echo "targets: synth eqcheck bench mutants model place early floorplan-check ci signoff"
+
+include tools/tools.mk
+-include model/model.mk
+-include flow/flow.mk
+
+# FUNCTION
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+lock:
+	signoff lock
+
+# EARLY TIMING CHECK
+# On the placed layout once there is one, else on the synthesized netlist.
+EARLY_INPUT ?= $(SYNTH_DIR)/pfu.v
+early: $(EARLY_INPUT)
+	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)/early
+
+# WHOLE SIGN-OFF
+signoff:
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/pfu
+
+# CONTINUOUS INTEGRATION
+CI_STEPS ?= bench mutants synth eqcheck early
+ci:
+	scripts/run_steps.sh $(CI_STEPS)
