@@ -1,6 +1,4 @@
-# Cantan-PFU build. Tool invocations live in tools/tools.mk; everything else names steps only.
-# Tools. The team synthesizes with gatesyn, places and routes with laypnr, simulates with Poppy
-# and checks equivalence with eqcheck; see tools/README.rst for versions and which tool runs each step.
+# Tool invocations live in tools/tools.mk, and tools/README.rst says which tool runs each step.
 
 SHELL := /bin/bash
 CONFIG := signoff/pfu.toml
@@ -8,7 +6,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: help ci bench mutants lock early signoff model place floorplan-check FORCE
 help:
-	@echo "targets: synth eqcheck bench mutants model place early floorplan-check ci signoff"
+	@echo "targets: synth equivalence bench mutants model place early floorplan-check ci signoff"
 
 include tools/tools.mk
 -include model/model.mk
@@ -35,6 +33,6 @@ signoff:
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/pfu
 
 # CONTINUOUS INTEGRATION
-CI_STEPS ?= bench mutants synth eqcheck early
+CI_STEPS ?= bench mutants synth equivalence early
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

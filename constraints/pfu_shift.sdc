@@ -3,7 +3,7 @@ set axi_clk_period 10000
 source constraints/clocks.tcl
 
 # TEST PINS
-# Shift with the reset synchronizers bypassed, as the tester drives it.
+# The tester holds both high while it shifts, which also bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 # DRIVERS AND LOADS

@@ -65,6 +65,22 @@ from = ["axi_rst_n"]
 to = ["u_axi_reset_sync.stage_q"]
 reason = "AXI reset synchronizer: asynchronous assertion, release after two axi_clk edges"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "the core synchronizer clears asynchronously, so an assertion reaches the registers that take the synchronized reset directly (link credit capture, rx valid, slice gate enables) at once; they load their reset values within the reset, which lasts 16 clk cycles or more, and release is synchronous"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[25]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]"]
+reason = "responses are only OKAY or SLVERR, and no register has a field above bit 24"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable register has a field above bit 20"
+
 # POWER
 [power]
 workload = "test=workload"
