@@ -30,8 +30,8 @@ $(SYNTH_DIR)/pfu.v: tools/synth.tcl $(RTL_FILES) $(CONSTRAINT_FILES) $(SYNTH_DIR
 # EQUIVALENCE
 # The checker refuses a path through a link (build/ is one) and inputs in its own folder,
 # so it runs in the real folder above the outputs.
-.PHONY: eqcheck
-eqcheck: $(SYNTH_DIR)/pfu.v
+.PHONY: equivalence
+equivalence: $(SYNTH_DIR)/pfu.v
 	cd -P $(SYNTH_DIR)/.. && $(EQCHECK) --config $(notdir $(SYNTH_DIR))/eqcheck.yaml
 
 # SIMULATION
