@@ -1,0 +1,79 @@
+# PLATFORM
+set platform_dir $::env(FLOW_PLATFORM)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set buffer_macro fakeregfile_64x64
+set table_macro fakeram7_64x21
+set macro_lefs [lmap name [list $buffer_macro $table_macro] { string cat $platform_dir/lef/$name.lef }]
+set slow_libs {}
+foreach vt {LVT SLVT} {
+    foreach group {AO_*_SS_nldm_211120.lib.gz INVBUF_*_SS_nldm_220122.lib.gz OA_*_SS_nldm_211120.lib.gz
+                   SIMPLE_*_SS_nldm_211120.lib.gz SEQ_*_SS_nldm_220123.lib} {
+        lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list * $vt] $group]
+    }
+}
+lappend slow_libs $platform_dir/lib/NLDM/$buffer_macro.lib $platform_dir/lib/NLDM/$table_macro.lib
+set design_top pfu
+set site asap7sc7p5t
+
+# FLOORPLAN
+set core_utilization 0.56
+set die_aspect 2.5                       ;# width over height
+set core_margin 1.08
+set macro_row_grid 2.16                  ;# common multiple of the row height and the M4 pitch
+
+# PINS
+set pin_file flow/pfu.pins
+set north_ports {l0 l1 l2 l3 fab}
+set pin_layers_north {M5 M7}
+set pin_layers_south {M5}
+set pin_min_tracks 2
+set south_pin_pitch 0.384
+set strap_clearance 0.048                ;# kept between a pin's track and a supply strap on the same layer
+
+# MACROS
+set macro_halo 0.54
+set north_band_share 0.36                ;# core height above the macro row
+set channel_shares {0.38 0.38 0.24}        ;# spare width of a slice given to the two buffer channels and the table channel
+set channel_min_width 2.7
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER GRID
+set supply_nets {VDD VSS}
+set rail_width 0.018
+set straps {
+    M5 {width 0.12  pitch 5.4  offset 0.3}
+    M6 {width 0.288 pitch 10.8 offset 0.513}
+    M7 {width 0.544 pitch 10.8 offset 2.7}
+    M8 {width 1.6   pitch 10.0 offset bump}
+    M9 {width 1.6   pitch 10.0 offset bump}
+}
+set macro_strap {layer M5 width 0.12 pitch 2.16 offset 0.54}
+set cut_pitch {M6 0.078 M8 0.114}        ;# lower layer of the pair, and the pitch of its cuts
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_reach 4.0                       ;# farthest an M9 strap of the bump's net may sit from its centre
+
+# SCAN
+set scan_chains 16
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_swap {DFFHQNx SDFHx DFFLQNx SDFLx}
+set scan_buffer BUFx2_ASAP7_75t_L
+set scan_clocks {clk axi_clk}
+set sync_first_stages {*.stage_q*}     ;# first stage of pfu_sync and pfu_reset_sync
+
+# PLACEMENT
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFHQN* DFFLQN*}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
