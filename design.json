@@ -20,24 +20,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.66667, "target_ns": 0.66667},
-    {"port": "axi_clk", "period_ns": 1.33334, "target_ns": 1.33334}
+    {
+      "port": "clk",
+      "period_ns": 0.66667,
+      "target_ns": 0.66667
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.33334,
+      "target_ns": 1.33334
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pfu_tb",
-    "files": ["model/pfu_ref.sv", "tb/pfu_tb.sv"],
+    "files": [
+      "model/pfu_ref.sv",
+      "tb/pfu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=idle", "+test=partial"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=partial",
+      "+test=mbist",
+      "+test=mbist_fault +sram_stuck=gport2uportuingressubuffergbank1usramumacro +sram_stuck_bit=37 +sram_stuck_value=1",
+      "+test=resets",
+      "+test=config",
+      "+test=errors",
+      "+test=starve",
+      "+test=single",
+      "+test=random"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pfu_ref.sv",
-  "macros": ["fakeregfile_64x64", "fakeram7_64x21"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_64x21"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/pfu_func.sdc"]},
-  "goal": {"figure": "bench_line_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/pfu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
