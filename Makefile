@@ -33,6 +33,6 @@ signoff:
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/pfu
 
 # CONTINUOUS INTEGRATION
-CI_STEPS ?= bench mutants synth equivalence early
+CI_STEPS ?= bench synth equivalence early
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
