@@ -172,8 +172,9 @@ models run with ``make model``.
      - Egress reservation. A refused long message whose turn has come
        reserves the arriving link credits of its class, and once it has them
        all, holds other grants to that egress until enough entries are free
-       (Long messages).
-     - ``starve``, message-level model
+       (Long messages). The RTL does not meet this yet: the ``starve`` run
+       fails and is listed as open.
+     - ``starve`` (fails), message-level model
    * - 16
      - A link controller leaves reset with the unit and returns a credit in
        the first cycles after release. The capture register takes it while
