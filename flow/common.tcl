@@ -35,10 +35,6 @@ proc microns {value} {
     expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-proc dbu {value} {
-    expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
-}
-
 proc snap {value grid} {
     expr {round($value / $grid) * $grid}
 }

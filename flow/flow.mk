@@ -78,11 +78,12 @@ $(FLOW_RESULTS)/pfu_placed.png: $(FLOW_RESULTS)/8_detail.odb flow/picture.tcl
 # FLOORPLAN AND SCAN CHECK
 # Holds the settings, the floorplan and the placed design to the targets.
 FLOW_CHECKED ?= 8_detail
+FLOW_CHECKED_DEF ?= $(FLOW_RESULTS)/$(FLOW_CHECKED).def
 flow-check: $(FLOW_RESULTS)/$(FLOW_CHECKED).odb
 	@FLOW_CHECK=floorplan FLOW_CHECK_DEF=$(FLOW_RESULTS)/1_floorplan.def \
 	    $(FLOW_RUN) -log $(FLOW_RESULTS)/check_floorplan.log flow/check.tcl > /dev/null 2>&1; \
 	    status=$$?; grep "^check\|^CHECK" $(FLOW_RESULTS)/check_floorplan.log; exit $$status
-	@FLOW_CHECK=placed FLOW_CHECK_DEF=$(FLOW_RESULTS)/$(FLOW_CHECKED).def \
+	@FLOW_CHECK=placed FLOW_CHECK_DEF=$(FLOW_CHECKED_DEF) \
 	    $(FLOW_RUN) -log $(FLOW_RESULTS)/check_placed.log flow/check.tcl > /dev/null 2>&1; \
 	    status=$$?; grep "^check\|^CHECK" $(FLOW_RESULTS)/check_placed.log; exit $$status
 

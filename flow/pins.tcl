@@ -10,6 +10,7 @@ set channel [open $pin_file]
 while {[gets $channel line] >= 0} {
     if {[regexp {^\s*(#|$)} $line]} continue
     lassign $line edge layer name
+    if {$layer ni [set pin_layers_$edge]} { fail "$name is on $layer, which the $edge edge does not use" }
     dict lappend edges $edge $name
     dict set pin_layer $name $layer
 }
@@ -77,16 +78,17 @@ proc place_row {names start step limit y} {
 
     set previous -1e9
     foreach layer [array names ::free] { set last($layer) -1e9 }
-    foreach name $names bound $latest i [lsearch -all $names *] {
+    set i 0
+    foreach name $names bound $latest {
         set layer [dict get $::pin_layer $name]
         set least [expr {max(min($start + $i * $step, $bound), $previous + 0.001,
                              $last($layer) + $::pin_min_tracks * $::pitch($layer) - 0.001)}]
-        set tracks $::free($layer)
-        set index [track_index_at_most $tracks [expr {$least - 0.0005}]]
-        set x [lindex $tracks [expr {$index + 1}]]
+        set index [track_index_at_most $::free($layer) [expr {$least - 0.0005}]]
+        set x [lindex $::free($layer) [expr {$index + 1}]]
         place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
         set previous $x
         set last($layer) $x
+        incr i
     }
 }
 

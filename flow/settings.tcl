@@ -34,7 +34,7 @@ set strap_clearance 0.048                ;# kept between a pin's track and a sup
 # MACROS
 set macro_halo 0.54
 set north_band_share 0.36                ;# core height above the macro row
-set channel_shares {0.38 0.38 0.24}        ;# spare width of a slice given to the two buffer channels and the table channel
+set channel_shares {0.38 0.38 0.24}     ;# spare width of a slice given to the two buffer channels and the table channel
 set channel_min_width 2.7
 
 # TAPS
@@ -42,7 +42,6 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # POWER GRID
-set supply_nets {VDD VSS}
 set rail_width 0.018
 set straps {
     M5 {width 0.12  pitch 5.4  offset 0.3}
