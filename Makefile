@@ -32,6 +32,10 @@ early: $(EARLY_INPUT)
 signoff:
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/pfu
 
+# LAYOUT ALIASES
+place: flow-place
+floorplan-check: flow-check
+
 # CONTINUOUS INTEGRATION
 CI_STEPS ?= bench synth equivalence early
 ci:

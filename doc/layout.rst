@@ -3,13 +3,14 @@ Cantan-PFU layout
 
 The block is laid out flat in ASAP7 as five port slices side by side under
 the north edge, with the 25 SRAM macros in one row across the middle of the
-die. Each slice is a column under its own fifth of the north pins: rx and tx
-registers, parser and egress pool above the macro row, its four buffer macros
-and its table macro in the row, and the crossbar input registers beside the
-macro pins. The allocator and the control, AXI and BIST logic sit in the band
-below the row, near the middle, where the clock and test pins enter. The
-floorplan follows the data flow given in the design specification
-(Floorplan).
+die. Each slice is a column under its own fifth of the north pins: rx
+registers and parser above the macro row, its four buffer macros and its
+table macro in the row, and the crossbar input registers beside the macro
+pins. The egress pools and tx registers are in the north band too, drawn
+towards the middle where the crossbar buses meet. Control, AXI and BIST sit
+in the band below the row, near the middle, where the clock and test pins
+enter, and the allocator in the same band east of them. The floorplan
+follows the data flow given in the design specification (Floorplan).
 
 The flow is a small Tcl library in ``flow/`` that the router runs stage by
 stage from ``flow/flow.mk``. The tools themselves are named only in
@@ -192,6 +193,15 @@ the chains are stitched and once more, from those places, with the chains in.
 Detailed placement follows repair of slew and load and a setup repair on
 ideal clocks. A global route on M2 to M7 then judges congestion and the
 crossbar's tracks.
+
+No region holds any cell. The placer keeps each ingress under its pins but
+draws the egress pools towards the middle, where the five buses meet, and the
+allocator sits east of the middle, in the south band. Holding the egress
+registers in their own columns and the allocator in the middle slice cost
+172 ps and 45,000 tracks of overflow at global route (run record "First
+placement of the synthesized netlist"), so the flow leaves them free. Router
+fences cannot do it either, since a fence is closed to every cell outside its
+group and synthesis names registers only.
 
 The crossbar's five 260-bit buses cross every slice boundary. The flow counts
 the nets whose routes cross each boundary on each horizontal layer

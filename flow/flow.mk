@@ -1,14 +1,12 @@
 # LAYOUT FLOW
-# Needs PNR from the tools include. Every stage reads the previous stage's
-# database and writes its own .odb and .def under FLOW_RESULTS.
-
-FLOW_RESULTS  ?= build/flow
-FLOW_NETLIST  ?= build/synth/pfu.v
-FLOW_SDC      ?= constraints/pfu_func.sdc
+# PNR comes from the tools include.
+FLOW_RESULTS     ?= build/flow
+FLOW_NETLIST     ?= build/synth/pfu.v
+FLOW_SDC         ?= constraints/pfu_func.sdc
 FLOW_CONSTRAINTS ?= $(FLOW_SDC) $(wildcard constraints/*.tcl)
-FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-FLOW_THREADS  := 4
-OPENROAD      ?= openroad
+FLOW_PLATFORM    ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS     := 4
+OPENROAD         ?= openroad
 
 FLOW_STAGES := 1_floorplan 2_pins 3_macros 4_taps 5_grid 6_scan 7_place 8_detail 9_groute
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
@@ -25,8 +23,8 @@ flow_script_9_groute    := flow/groute.tcl
 
 flow_inputs_1_floorplan := $(FLOW_NETLIST)
 flow_inputs_2_pins      := flow/pfu.pins
-flow_inputs_7_place     := $(FLOW_CONSTRAINTS) flow/scan_stitch.tcl flow/scan_common.tcl
 flow_inputs_6_scan      := flow/scan_common.tcl
+flow_inputs_7_place     := $(FLOW_CONSTRAINTS) flow/scan_stitch.tcl flow/scan_common.tcl
 flow_inputs_8_detail    := $(FLOW_CONSTRAINTS)
 flow_inputs_9_groute    := $(FLOW_CONSTRAINTS)
 
@@ -70,8 +68,9 @@ $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage_rule,$(stage))))
 $(FLOW_RESULTS)/power_sources.toml: $(FLOW_RESULTS)/5_grid.odb flow/bumps.tcl $(FLOW_COMMON)
 	$(call flow_run,bumps,flow/bumps.tcl)
 
-$(FLOW_RESULTS)/pfu_placed.png: $(FLOW_RESULTS)/8_detail.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_PICTURE_DEF=$(FLOW_RESULTS)/8_detail.def \
+$(FLOW_RESULTS)/pfu_placed.png: $(FLOW_RESULTS)/8_detail.odb flow/picture.tcl flow/settings.tcl
+	@echo "flow: picture"
+	@QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_PICTURE_DEF=$(FLOW_RESULTS)/8_detail.def \
 	    FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=1000 \
 	    $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/picture.log flow/picture.tcl > /dev/null
 
@@ -82,10 +81,10 @@ FLOW_CHECKED_DEF ?= $(FLOW_RESULTS)/$(FLOW_CHECKED).def
 flow-check: $(FLOW_RESULTS)/$(FLOW_CHECKED).odb
 	@FLOW_CHECK=floorplan FLOW_CHECK_DEF=$(FLOW_RESULTS)/1_floorplan.def \
 	    $(FLOW_RUN) -log $(FLOW_RESULTS)/check_floorplan.log flow/check.tcl > /dev/null 2>&1; \
-	    status=$$?; grep "^check\|^CHECK" $(FLOW_RESULTS)/check_floorplan.log; exit $$status
+	    status=$$?; grep "^check\|^CHECK\|^Error" $(FLOW_RESULTS)/check_floorplan.log; exit $$status
 	@FLOW_CHECK=placed FLOW_CHECK_DEF=$(FLOW_CHECKED_DEF) \
 	    $(FLOW_RUN) -log $(FLOW_RESULTS)/check_placed.log flow/check.tcl > /dev/null 2>&1; \
-	    status=$$?; grep "^check\|^CHECK" $(FLOW_RESULTS)/check_placed.log; exit $$status
+	    status=$$?; grep "^check\|^CHECK\|^Error" $(FLOW_RESULTS)/check_placed.log; exit $$status
 
 flow-force: ;
 

@@ -63,6 +63,47 @@ Faults found on the way
   flops whose QN also drives a tx port, taking the port for the end of the
   chain. It now stops only at ``scan_out``.
 
+Registers held to their slices
+------------------------------
+
+The placer keeps each ingress under its pins, but pulls every egress pool
+towards the middle, where the five crossbar buses meet, and the allocator to
+the east. Centres of the named registers, against the centre of the
+column they belong to:
+
+=============== =============== ===============
+Registers       Placed centre   Column centre
+=============== =============== ===============
+``l0`` egress   64.5 um         27.7 um
+``l1`` egress   88.3 um         78.9 um
+``l2`` egress   114.7 um        130.2 um
+``l3`` egress   137.5 um        181.4 um
+``fab`` egress  167.7 um        232.7 um
+allocator       196.7 um        129.2 um
+=============== =============== ===============
+
+We tried holding them where the plan puts them. Region fences cannot do it,
+because the router's placer closes a region that holds cells to every other
+cell, and synthesis names registers only, so the gates of a slice could not
+join its fence. Instead the egress registers of each slice were spread over
+90% of its column and the allocator's over the middle slice, with their order
+kept, and locked while the gates were placed again:
+
+=============================== =========== ==========
+Figure                          Free        Anchored
+=============================== =========== ==========
+setup slack after placement     +10.2 ps    +4.7 ps
+setup slack after global route  +7.9 ps     -172.1 ps
+TNS after global route          0           -49,176 ps
+overflow (adjusted capacity)    52          45,254
+M6 tracks at x = 154.8 um       58.5%       91.8%
+=============================== =========== ==========
+
+Each egress mux then draws all five buses into its own column, and the cut
+at x = 154.8 um carried 1,452 nets on M6 instead of 925. The flow keeps the
+free placement. The pools' tx
+wires run up to 90 um to their pins instead, within the output budget.
+
 Check on a bad input
 --------------------
 

@@ -86,3 +86,6 @@ reason = "no writable register has a field above bit 20"
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
+# One point a bump on the M9 strap under it, from flow/bumps.tcl on the current die
+sources.VDD = [["M9", 22.500, 25.000], ["M9", 72.500, 75.000], ["M9", 122.500, 25.000], ["M9", 172.500, 75.000], ["M9", 222.500, 25.000]]
+sources.VSS = [["M9", 27.500, 75.000], ["M9", 77.500, 25.000], ["M9", 127.500, 75.000], ["M9", 177.500, 25.000], ["M9", 227.500, 75.000]]
