@@ -63,6 +63,6 @@ flow-check-routed: flow-final
 	$(MAKE) --no-print-directory flow-check FLOW_CHECKED=13_final
 
 # CONTINUOUS INTEGRATION
-CI_STEPS ?= bench mutants xcheck xcheck-bad synth equivalence flow-final flow-slack equivalence-final flow-check flow-check-routed scan-check scan-shift early
+CI_STEPS ?= bench mutants xcheck xcheck-bad synth equivalence flow-final flow-slack flow-sources-check equivalence-final flow-check flow-check-routed scan-check scan-shift early
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

@@ -9,7 +9,7 @@ failing case. Each finding was then fixed in the plan, which is now Cantan-PFU
 design specification, or kept with the reason why no fix exists.
 
 Rows 1 to 13 come from the first review and rows 14 to 19 from a second
-review of the revised plan. Rows 20 and 21 are changes that we made to the
+review of the revised plan. Rows 20 to 22 are changes that we made to the
 architecture afterwards, which went through the same review. Bench runs are
 named as in Cantan-PFU design specification, Verification, and the Murphi
 models run with ``make model``.
@@ -242,3 +242,22 @@ models run with ``make model``.
        ``DROP_COUNT``, and the slots and credits of all its beats are freed,
        so upstream loses no credit (Credits).
      - ``errors``, message-level model
+   * - 22
+     - Fed from one point a bump on the 1.6 um M9 strap under it, the first
+       grid dropped 16.6% on VDD and 8.6% on VSS at 1.25 times full load
+       with the requirements' SRAM estimates, against 3%. Each bump's whole
+       current entered one strap, and even fed at every M9 node the grid
+       below dropped 4.2% on VDD (run ir-exp-1).
+     - serious
+     - Each bump is a 16 um pad on M9 that contacts every strap of its net
+       lying wholly under it, with feed points along each. M8 and M9 are
+       2 um wide at a pair pitch of 6.25 um, which divides the bump pitch so
+       that every bump sees the same two straps, and M6 is at twice its
+       density. The review of this change showed that the first figures came
+       from a grid 0.5 um off the flow's and a looser feed rule, that a 6 um
+       pitch gave VDD bumps fewer straps than VSS bumps, and that the sign-off
+       configuration still held the old points, three of them on the other
+       rail's strap. All three are fixed, and the configuration is checked
+       against the points that the flow writes (Power grid and IR drop).
+     - ``make ir-map`` on the final layout, sign-off ``ir``, and
+       ``flow-sources-check`` in CI

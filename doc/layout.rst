@@ -128,17 +128,27 @@ Layer       Width    Pitch    Use
 =========== ======== ======== ========================================
 M1, M2      0.018    row      followpins on every row
 M5          0.12     5.4      straps, vias down to M2
-M6          0.288    10.8     straps
+M6          0.288    5.4      straps
 M7          0.544    10.8     straps
-M8          1.6      10.0     straps, VDD and VSS 5 um apart
-M9          1.6      10.0     straps under the bump array
+M8          2.0      6.25     straps, VDD and VSS 3.125 um apart
+M9          2.0      6.25     straps under the bump array
 M5 (macro)  0.12     2.16     over each macro, vias onto its M4 stripes
 =========== ======== ======== ========================================
 
-Widths and pitches are in um. M6 and M7 are at half the density of M5, so
-that the crossbar keeps most of M6. The macros' VDD and VSS are M4 stripes
-across their whole width, so they are joined by M5 straps of a macro grid and
-by no M4 ring, which would short them. The macro grid's halo is half the rows'
+Widths and pitches are in um. M6 is at the density of M5, twice that of the
+first grid, which dropped 16.6% on VDD at 1.25 times full load once fed from
+the bump pads (see the design review, row 22). Each rail's M6 straps take
+about 9% of the layer's tracks, so the crossbar keeps most of M6. Doubling the
+M5 straps as well took the drop down by a further 0.2 points, but its via
+stacks down to M2 block M3 and M4, and the grant loop then missed setup by
+14 ps at global route, against 14 ps to spare without them. M7 stays at half
+the density, because a wider M7 gained under 0.1 points and M7 carries the
+north pins. M8 and M9 are at the deck's largest width (2 um) and carry power
+only. Their pair pitch of 6.25 um divides the 50 um bump pitch, so every bump
+sees the same straps, and leaves 1.125 um between the rails against the 1 um
+that wide metal needs. The macros' VDD and VSS are M4 stripes across their
+whole width, so they are joined by M5 straps of a macro grid and by no M4
+ring, which would short them. The macro grid's halo is half the rows'
 keep-out, so that the core straps still reach the last rail beside a macro.
 
 Cut pitches follow the deck rather than the via rules: 0.078 um between M6
@@ -148,14 +158,15 @@ resistance in the platform's RC file, so the flow gives them 8.4e-3 and
 
 The bumps are one 50 um array starting 25 um from the die's lower-left
 corner, VDD and VSS alternating as a checkerboard, VDD first. The M8 and M9
-straps are offset so that a VDD strap runs a quarter pitch (2.5 um) before
-each bump column and row and a VSS strap a quarter pitch after it. Every bump
-therefore has a strap of its own net within 2.5 um of its centre.
-``flow/bumps.tcl`` reads the M9 straps from the database and writes one
-source point a bump, on the nearest strap of its net, to
+straps are offset so that a VDD strap runs a quarter pitch (1.5625 um) before
+each bump column and row and a VSS strap a quarter pitch after it. Each bump
+has a 16 um square pad on M9, which contacts every strap of its net that lies
+wholly under it, two straps a bump. ``flow/bumps.tcl`` reads the M9
+straps from the database and writes, for each such strap, feed points one
+strap width apart along the pad (eight a strap), to
 ``build/flow/power_sources.toml`` for the sign-off configuration. It fails if
-that strap is over 4 um from the bump. The present die has ten bumps, at
-x = 25 to 225 um and y = 25 and 75 um.
+a bump's pad holds no strap of its net or reaches past the die. The present
+die has ten bumps, at x = 25 to 225 um and y = 25 and 75 um.
 
 Scan
 ----

@@ -50,7 +50,7 @@ flow_run = @echo "flow: $1"; start=$$(date +%s); \
 	$(FLOW_RUN) -log $(FLOW_RESULTS)/$1.log $2 > /dev/null 2>&1 || { tail -n 20 $(FLOW_RESULTS)/$1.log; exit 1; }; \
 	echo "$1 $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_RESULTS)/times.txt
 
-.PHONY: flow-slack flow-floorplan flow-place flow-cts flow-groute flow-route flow-eco flow-final flow-gds flow-views \
+.PHONY: flow-sources-check flow-slack flow-floorplan flow-place flow-cts flow-groute flow-route flow-eco flow-final flow-gds flow-views \
         flow-picture flow-sources flow-check flow-clean flow-force
 
 flow-floorplan: $(FLOW_RESULTS)/5_grid.odb
@@ -174,6 +174,16 @@ flow-force: ;
 
 flow-clean:
 	rm -rf $(FLOW_RESULTS)
+
+# FEED POINTS
+# The sign-off configuration carries a copy of the feed points that
+# flow/bumps.tcl writes for the present grid, and must match it. The fault
+# case, with one point moved, must fail.
+FLOW_SOURCES_CONFIG ?= signoff/pfu.toml
+flow-sources-check: $(FLOW_RESULTS)/power_sources.toml
+	flow/sources.sh $< $(FLOW_SOURCES_CONFIG)
+	@if flow/sources.sh $< tests/cases/power_sources_moved.toml > /dev/null; then \
+	    echo "sources: the moved-point case passed"; exit 1; else echo "sources: the moved-point case fails as it must"; fi
 
 # SLACK GATE
 # The final stage's setup and hold must not be negative unless sign-off's

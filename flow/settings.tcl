@@ -49,17 +49,17 @@ set tap_distance 25
 set rail_width 0.018
 set straps {
     M5 {width 0.12  pitch 5.4  offset 0.3}
-    M6 {width 0.288 pitch 10.8 offset 0.513}
+    M6 {width 0.288 pitch 5.4  offset 0.513}
     M7 {width 0.544 pitch 10.8 offset 2.7}
-    M8 {width 1.6   pitch 10.0 offset bump}
-    M9 {width 1.6   pitch 10.0 offset bump}
+    M8 {width 2.0   pitch 6.25 offset bump}
+    M9 {width 2.0   pitch 6.25 offset bump}
 }
 set macro_strap {layer M5 width 0.12 pitch 2.16 offset 0.54}
 set cut_pitch {M6 0.078 M8 0.114}        ;# lower layer of the pair, and the pitch of its cuts
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set bump_pitch 50.0
 set bump_offset 25.0
-set bump_reach 4.0                       ;# farthest an M9 strap of the bump's net may sit from its centre
+set bump_pad 16.0                        ;# side of a bump's pad on M9
 
 # SCAN
 set scan_chains 16
@@ -107,3 +107,4 @@ set layer_adjustments {M2 0.35 M3 0.3 M4 0.1 M5 0.15 M6 0.1 M7 0.15}
 # ECO ON THE ROUTED LAYOUT
 set eco_setup_margin 5                   ;# ps; a round runs where slack is below these
 set eco_hold_margin 0
+set eco_rounds 3
