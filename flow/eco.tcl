@@ -25,10 +25,16 @@ extract $results/12_eco.routed.spef
 report_timing_stage 12_eco.routed
 puts [format "eco: routed setup %.2f ps, hold %.2f ps" [worst max] [worst min]]
 
-# ECO ROUND
-# Only when a check still fails: repair on the extracted wires, place the
+# ECO ROUNDS
+# Only while a check still fails: repair on the extracted wires, place the
 # new and changed cells, and route again only the nets whose pins moved.
-if {[worst max] < $eco_setup_margin || [worst min] < $eco_hold_margin} {
+# Rerouting moves some wires, so a round can leave new misses for the next;
+# the rounds stop once the margins hold or a round gains nothing.
+set round 0
+while {$round < $eco_rounds && ([worst max] < $eco_setup_margin || [worst min] < $eco_hold_margin)} {
+    incr round
+    set setup_before [worst max]
+    set hold_before [worst min]
     foreach inst [$block getInsts] {
         set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
@@ -54,6 +60,9 @@ if {[worst max] < $eco_setup_margin || [worst min] < $eco_hold_margin} {
         -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
     check_route $results/12_eco.drc.rpt
     extract $results/12_eco.spef
+    puts [format "eco: round %d, setup %.2f to %.2f ps, hold %.2f to %.2f ps" \
+        $round $setup_before [worst max] $hold_before [worst min]]
+    if {[worst max] <= $setup_before && [worst min] <= $hold_before} break
 }
 
 report_timing_stage 12_eco
