@@ -2,8 +2,9 @@ include = "signoff/pfu.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
-# The constraint audit walks every one of the 2,600 data ports, which took over an hour at this size.
-patience = 2
+# The constraint audit traces from each of the 2,786 ports twice, before and after the exceptions, at about
+# 1.5 s a search on the routed layout, so it needs about 140 minutes against the 60 that a tool gets by default.
+patience = 4
 
 [files]
 synth = "build/synth/pfu.v"
@@ -88,6 +89,7 @@ reason = "no writable register has a field above bit 20"
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
-# One point a bump on the M9 strap under it, from flow/bumps.tcl on the current die
-sources.VDD = [["M9", 22.500, 25.000], ["M9", 72.500, 75.000], ["M9", 122.500, 25.000], ["M9", 172.500, 75.000], ["M9", 222.500, 25.000]]
-sources.VSS = [["M9", 27.500, 75.000], ["M9", 77.500, 25.000], ["M9", 127.500, 75.000], ["M9", 177.500, 25.000], ["M9", 227.500, 75.000]]
+# Feed points on the M9 straps under each bump's 16 um pad, as flow/bumps.tcl writes them for the
+# present grid (build/flow/power_sources.toml); make flow-sources-check fails when the two differ.
+sources.VDD = [["M9", 29.688, 18.000], ["M9", 29.688, 20.000], ["M9", 29.688, 22.000], ["M9", 29.688, 24.000], ["M9", 29.688, 26.000], ["M9", 29.688, 28.000], ["M9", 29.688, 30.000], ["M9", 29.688, 32.000], ["M9", 23.438, 18.000], ["M9", 23.438, 20.000], ["M9", 23.438, 22.000], ["M9", 23.438, 24.000], ["M9", 23.438, 26.000], ["M9", 23.438, 28.000], ["M9", 23.438, 30.000], ["M9", 23.438, 32.000], ["M9", 79.688, 68.000], ["M9", 79.688, 70.000], ["M9", 79.688, 72.000], ["M9", 79.688, 74.000], ["M9", 79.688, 76.000], ["M9", 79.688, 78.000], ["M9", 79.688, 80.000], ["M9", 79.688, 82.000], ["M9", 73.438, 68.000], ["M9", 73.438, 70.000], ["M9", 73.438, 72.000], ["M9", 73.438, 74.000], ["M9", 73.438, 76.000], ["M9", 73.438, 78.000], ["M9", 73.438, 80.000], ["M9", 73.438, 82.000], ["M9", 129.688, 18.000], ["M9", 129.688, 20.000], ["M9", 129.688, 22.000], ["M9", 129.688, 24.000], ["M9", 129.688, 26.000], ["M9", 129.688, 28.000], ["M9", 129.688, 30.000], ["M9", 129.688, 32.000], ["M9", 123.438, 18.000], ["M9", 123.438, 20.000], ["M9", 123.438, 22.000], ["M9", 123.438, 24.000], ["M9", 123.438, 26.000], ["M9", 123.438, 28.000], ["M9", 123.438, 30.000], ["M9", 123.438, 32.000], ["M9", 179.688, 68.000], ["M9", 179.688, 70.000], ["M9", 179.688, 72.000], ["M9", 179.688, 74.000], ["M9", 179.688, 76.000], ["M9", 179.688, 78.000], ["M9", 179.688, 80.000], ["M9", 179.688, 82.000], ["M9", 173.438, 68.000], ["M9", 173.438, 70.000], ["M9", 173.438, 72.000], ["M9", 173.438, 74.000], ["M9", 173.438, 76.000], ["M9", 173.438, 78.000], ["M9", 173.438, 80.000], ["M9", 173.438, 82.000], ["M9", 229.688, 18.000], ["M9", 229.688, 20.000], ["M9", 229.688, 22.000], ["M9", 229.688, 24.000], ["M9", 229.688, 26.000], ["M9", 229.688, 28.000], ["M9", 229.688, 30.000], ["M9", 229.688, 32.000], ["M9", 223.438, 18.000], ["M9", 223.438, 20.000], ["M9", 223.438, 22.000], ["M9", 223.438, 24.000], ["M9", 223.438, 26.000], ["M9", 223.438, 28.000], ["M9", 223.438, 30.000], ["M9", 223.438, 32.000]]
+sources.VSS = [["M9", 26.563, 68.000], ["M9", 26.563, 70.000], ["M9", 26.563, 72.000], ["M9", 26.563, 74.000], ["M9", 26.563, 76.000], ["M9", 26.563, 78.000], ["M9", 26.563, 80.000], ["M9", 26.563, 82.000], ["M9", 20.313, 68.000], ["M9", 20.313, 70.000], ["M9", 20.313, 72.000], ["M9", 20.313, 74.000], ["M9", 20.313, 76.000], ["M9", 20.313, 78.000], ["M9", 20.313, 80.000], ["M9", 20.313, 82.000], ["M9", 76.563, 18.000], ["M9", 76.563, 20.000], ["M9", 76.563, 22.000], ["M9", 76.563, 24.000], ["M9", 76.563, 26.000], ["M9", 76.563, 28.000], ["M9", 76.563, 30.000], ["M9", 76.563, 32.000], ["M9", 70.313, 18.000], ["M9", 70.313, 20.000], ["M9", 70.313, 22.000], ["M9", 70.313, 24.000], ["M9", 70.313, 26.000], ["M9", 70.313, 28.000], ["M9", 70.313, 30.000], ["M9", 70.313, 32.000], ["M9", 126.563, 68.000], ["M9", 126.563, 70.000], ["M9", 126.563, 72.000], ["M9", 126.563, 74.000], ["M9", 126.563, 76.000], ["M9", 126.563, 78.000], ["M9", 126.563, 80.000], ["M9", 126.563, 82.000], ["M9", 120.313, 68.000], ["M9", 120.313, 70.000], ["M9", 120.313, 72.000], ["M9", 120.313, 74.000], ["M9", 120.313, 76.000], ["M9", 120.313, 78.000], ["M9", 120.313, 80.000], ["M9", 120.313, 82.000], ["M9", 176.563, 18.000], ["M9", 176.563, 20.000], ["M9", 176.563, 22.000], ["M9", 176.563, 24.000], ["M9", 176.563, 26.000], ["M9", 176.563, 28.000], ["M9", 176.563, 30.000], ["M9", 176.563, 32.000], ["M9", 170.313, 18.000], ["M9", 170.313, 20.000], ["M9", 170.313, 22.000], ["M9", 170.313, 24.000], ["M9", 170.313, 26.000], ["M9", 170.313, 28.000], ["M9", 170.313, 30.000], ["M9", 170.313, 32.000], ["M9", 226.563, 68.000], ["M9", 226.563, 70.000], ["M9", 226.563, 72.000], ["M9", 226.563, 74.000], ["M9", 226.563, 76.000], ["M9", 226.563, 78.000], ["M9", 226.563, 80.000], ["M9", 226.563, 82.000], ["M9", 220.313, 68.000], ["M9", 220.313, 70.000], ["M9", 220.313, 72.000], ["M9", 220.313, 74.000], ["M9", 220.313, 76.000], ["M9", 220.313, 78.000], ["M9", 220.313, 80.000], ["M9", 220.313, 82.000]]
