@@ -48,6 +48,14 @@ set parasitics [read_parasitics $spef]
 read_saif -scope [env_value POWER_SCOPE] [need_file [env_value POWER_SAIF]]
 set block [ord::get_db_block]
 
+# The kit gives M8 and M9 no resistance. They take M7's sheet resistance, as
+# sign-off's drop check does, rather than the flow's lower estimate.
+set tech [ord::get_db_tech]
+foreach layer {M8 M9} {
+    [$tech findLayer $layer] setResistance [[$tech findLayer M7] getResistance]
+}
+puts [format "ir: M7 to M9 at %.3f ohm a square" [[$tech findLayer M7] getResistance]]
+
 # CURRENT AT 1.25 TIMES
 # Static drop is linear in current. Each cell gets a user power of (scale - 1)
 # times its own, which the grid analysis adds to the power it finds, and each
