@@ -79,8 +79,9 @@ proc is_lockup_master {inst} {
 # CHAIN TRACE
 # From a net, the next stops of a chain: SI pins of scan flops, D pins of
 # latches and scan_out ports, through buffers, inverters and delay cells.
+# Timing repair also uses the clock inverters (CKINVDC) on data nets.
 proc passes {inst} {
-    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
 proc next_stops {net} {
