@@ -87,14 +87,15 @@ credits arrive at the gated egresses, one every 30 to 70 cycles. The partial
 window starts 300 cycles after ``l0`` and ``fab`` begin to send to each other
 at line rate. Both are steady for their whole length.
 
-Results on the routed layout (``pfu_final.def`` and its SPEF):
+Results on the routed layout of run route-4 (``pfu_final.def`` and its SPEF,
+run power-3):
 
 ============ ================= ========== ====================
 Run          Standard cells    Ratio      Limit
 ============ ================= ========== ====================
-workload     71.54 mW          reference
-idle         4.14 mW           5.78%      at most 15%
-partial      33.25 mW          46.48%     at most 35%
+workload     74.20 mW          reference
+idle         4.61 mW           6.22%      at most 15%
+partial      33.91 mW          45.70%     at most 35%
 ============ ================= ========== ====================
 
 The partial ratio misses its limit, as the specification expects. Partial load
@@ -103,7 +104,7 @@ power that follows the beats is 40% of its full-load value before any fixed
 power is added. With the fixed share ``F`` of 5.8% from the idle run the
 estimate is 0.4 + 0.6 F = 43.5%, and the measured ratio is 3 points above it.
 Summing cell power by unit (registers carry their unit's name, the clock tree
-its own) shows where that comes from:
+its own) on the layout of run power-1 shows where that comes from:
 
 =============================== ========== ========== ========
 Part                            workload   partial    share
@@ -121,14 +122,14 @@ allocator has no gate of its own. The crossbar and egress logic of the two
 busy ports also runs the full width of the die. The figure stays listed as a
 miss with this cause.
 
-Sign-off's own power check, run whole on a slightly later routed layout, gives
-282.7 mW for ``workload``, of which 211.3 mW are macros, so 71.4 mW of
-standard cells against our 71.5 mW. ``make power-ratios`` prints that figure
+Sign-off's own power check on the same layout (run signoff-3) gives
+261.5 mW for ``workload``, of which 187.1 mW are macros, so 74.4 mW of
+standard cells against our 74.2 mW. ``make power-ratios`` prints that figure
 beside ours from ``POWER_SIGNOFF_REPORT`` (by default
 ``build/signoff/pfu/report.json``), and says so when there is none.
 
 The SRAMs' typical Liberty gives 185 mW for the 25 macros in
-``workload`` on the routed layout, against the requirements' estimate of
+``workload`` on the routed layout (run power-3), against the requirements' estimate of
 24 mW at an access every cycle. Neither enters the ratios. The IR analysis
 uses the estimate.
 
@@ -145,11 +146,13 @@ Static IR drop
   cell is given a user power of 0.25 times its own, which the analysis adds to
   the power it finds, and each macro 1.25 times its estimate. The drop reported
   is then the drop at 1.25 times, judged against 3% of 0.70 V (21 mV).
-* Each rail is fed at the bump points of ``power.sources`` in the sign-off
-  configuration, which ``flow/bumps.tcl`` writes, each as a square of the M9
-  strap width on the strap. A point on another layer fails the check.
-* M8 and M9 take the resistance that the flow settings give them
-  (``upper_layer_resistance``), since the platform gives them none.
+* Each rail is fed at the points of ``power.sources`` in the sign-off
+  configuration, which ``flow/bumps.tcl`` writes along the M9 straps under
+  each bump's 16 um pad, each as a square of the M9 strap width on the strap.
+  A point on another layer fails the check.
+* M8 and M9 take M7's sheet resistance (0.401 ohm a square), as sign-off's drop
+  check does, since the kit gives them none. The other layers and the cuts
+  take the kit's figures.
 
 The worst drop is at a cell or macro pin, where the current is drawn, so the
 script takes it from the pin voltages. It also draws the map below from them,
@@ -158,39 +161,39 @@ one 2 um bin a pixel, coloured by the worst drop in the bin.
 .. image:: images/pfu_ir_map.png
    :alt: Static IR drop of VDD and VSS at 1.25 times full load
 
-============ ================ ================ ============
-Rail         Worst drop       Share of 0.70 V  Limit
-============ ================ ================ ============
-VDD          105.5 mV         15.1%            3%
-VSS          52.9 mV          7.6%             3%
-============ ================ ================ ============
+Results on the layout of run route-4 (run power-3), against those of the first
+grid (run power-2):
 
-Both rails miss the limit by far. Two runs with the same current spread evenly
-over the cells (70 mW at 1.0 times) show where the drop arises:
+============ =================== =================== ============
+Rail         First grid          Present grid        Limit
+============ =================== =================== ============
+VDD          106.0 mV (15.2%)    22.86 mV (3.27%)    21 mV (3%)
+VSS          53.8 mV (7.7%)      15.80 mV (2.26%)    21 mV (3%)
+============ =================== =================== ============
 
-=============================== ========== ==========
-Feed                            VDD        VSS
-=============================== ========== ==========
-ten bump points                 60.8 mV    42.9 mV
-every M9 node of the rail       11.1 mV    19.5 mV
-=============================== ========== ==========
+The grid was rebuilt after the first figures (see the design review, row 22):
+each bump now feeds the two straps of its net under its pad, M8 and M9 are
+2 um wide at a 6.25 um pair pitch, and M6 is at twice its density. VSS now
+meets its limit, and VDD misses by 1.9 mV. The map shows where:
 
-These two runs were made on the placed layout, which has the same grid. Fed at
-every M9 node, the grid below M9 drops 1.6% and 2.8%. Fed at the bump points,
-the pins right beside each VDD bump already see 62 to 70 mV at 1.25 times on
-the routed layout (VSS 22 to 30 mV), and one VDD bump alone gives 400 mV.
-Most of the drop therefore lies between the feed points and the M9 and M8
-mesh around them, where each bump's current enters one strap.
+* The worst VDD pins sit at the east end of the rows in the channel between
+  the ``l1`` and ``l2`` buffer macros (x = 94 to 104 um), under the ``l1``
+  table macro. The nearest VDD strap on M5 there is 4.5 um from the row ends,
+  so their current runs that far along the M1 and M2 rails. A wider M7 or a
+  larger halo for the macro grid did not move it in the grid trials.
+* The north-east corner reads about 17 mV, since it lies 30 um or more from
+  the nearest bump of each rail.
 
-Note that OpenROAD takes the resistance of ``set_layer_rc`` per micron of wire,
-in the Liberty's kilo-ohms, and the grid analysis turns it into a sheet
-resistance at the layer's minimum width (0.04 um on M8 and M9). The flow's
-8.4e-3 and 8.9e-3 therefore give 0.34 and 0.36 ohm a square, 40 times the
-figure in the layout notes. Sign-off gives both layers 0.01, which is about the
-same. The next steps for the grid are the M8 and M9 strap width and density
-around the bumps, and the cause of the larger VDD drop beside its bumps, since
-the two rails have the same straps and about the same number of vias. The
-figure is an estimate while the SRAM power is one.
+M5 straps at twice the density removed the channel hot spot in the trials, but
+their via stacks cost the grant loop 28 ps of setup at global route (run
+record Power grid rework). The next step is a pair of M5 straps at the row ends
+of each channel beside a macro, which adds no via stacks in the open core.
+
+Sign-off's drop check uses each SRAM's Liberty power plus the estimate (about
+187 mW for the macros), and reads 5.77% on VDD and 8.07% on VSS at 1.0 times
+(run signoff-3), against 2.4%, both at the ``fab`` slice's table macro at the
+east edge. At the requirements' SRAM power the same grid reads 3.27% and
+2.26% at 1.25 times.
 
 Clock-pin slew
 --------------

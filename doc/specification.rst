@@ -692,7 +692,7 @@ M1           followpins on every row
 M2, M3       stapling where needed
 M4           macro supply stripes only, inside the macros
 M5           straps, and straps over each macro with vias onto its M4 stripes
-M6           straps taking under 10% of the tracks, which the crossbar needs
+M6           straps taking under 10% of the tracks a rail, which the crossbar needs
 M7           straps
 M8, M9       wide straps, M9 under every bump
 ============ ===============================================================
@@ -701,13 +701,22 @@ An M4 ring around a buffer macro would short its M4 supply stripes, so the
 macros are fed from M5 only.
 
 Bumps are one array at a 50 um pitch, VDD and VSS alternating in a
-checkerboard, starting 25 um from the die's lower-left corner, each with one
-source point on the M9 strap under it. On a die of about 275 x 110 um that is
-columns at x = 25, 75, 125, 175 and 225 um and rows at y = 25 and 75 um, so
-10 bumps, 5 per rail. Worst drop at full load, as sign-off reads it: 37.1% on
-VDD and 25.8% on VSS (run signoff-1), an estimate while the SRAM power is one.
-The limit is 2.4%, so the miss is listed as open. Most of the drop lies
-between each bump's feed point and the M8 and M9 mesh around it.
+checkerboard, starting 25 um from the die's lower-left corner. On the die of
+258.4 x 103.1 um that is columns at x = 25, 75, 125, 175 and 225 um and rows
+at y = 25 and 75 um, so 10 bumps, 5 per rail. Each bump is a 16 um square pad
+on M9, which contacts the straps of its net that lie wholly under it. M8 and
+M9 straps are 2 um wide at a pair pitch of 6.25 um, which divides the bump
+pitch, so every pad holds two straps of its net, and the sign-off
+configuration lists 80 feed points a rail along them. The first grid, fed at
+one point a bump on a 1.6 um strap, dropped 16.6% on VDD at 1.25 times full
+load with the SRAM estimates (design review, row 22).
+
+Sign-off takes each SRAM's power as its Liberty power plus the estimate, about
+8.3 mW for a buffer macro against the requirements' 1.1 mW, so its drop check
+sees about 262 mW where the requirements count about 99 mW at full load. Its
+figures are therefore well above those of the own IR map, which uses the
+estimate alone. Both are given in Cantan-PFU power, IR drop and clock gating
+(Static IR drop).
 
 Floorplan
 ---------

@@ -11,3 +11,7 @@ power-1,75d7d4d,own power scripts,,,,,,,routed layout of the netlist before the 
 signoff-2,7e2b499,sign-off,9.2,0,8.7,,0,,whole run on route-3: gatesim rtl slack drc lvs pass; crossings fixed after; ir 37.6%/26.2%; constraint audit unfinished
 power-2,7e2b499,own power scripts,,,,,,,route-3 layout; standard cells 74.8 mW full load; idle 6.6%; partial 46.1%
 power-2-ir,7e2b499,own IR map,,,,,,,route-3 layout at 1.25x full load: 106.0 mV VDD (15.2%) and 53.8 mV VSS (7.7%)
+ir-exp-1,69829ff,grid trials,,,,,,,scratch grid trials on the route-3 layout (not kept); one point a bump 16.6%/8.6% at 1.25x with the SRAM estimates; kept grid 2.6%/2.4%
+route-4,51cc66f,final,13.26,0,8.42,10,0,,grid with 16 um bump pads; M8 M9 2 um at 6.25 um; M6 at 5.4 um; one ECO round
+power-3,51cc66f,own power scripts,,,,,,,route-4 layout; standard cells 74.2 mW full load; idle 6.2%; partial 45.7%; gated flops 97.2%; SLVT 22.6%
+power-3-ir,51cc66f,own IR map,,,,,,,route-4 layout at 1.25x full load: 22.86 mV VDD (3.27%) and 15.80 mV VSS (2.26%)
