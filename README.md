@@ -20,23 +20,24 @@ miss their limits, and signoff/pending lists them with their figures.
 |---|---|---|---|
 | Line rate in `workload` | at least 99.5% | 99.98% | bench, 94d1e8c |
 | Pin to pin, uncontended | at most 8 cycles | 7 / 7 / 8 cycles for 1 / 2 / 3 beats | bench, 94d1e8c |
-| Cells | about 80,000 | 56,499 at `POOL_ENTRIES` 7 (the largest allowed) | synthesis, 0280507 |
+| Cells | about 80,000 | 56,524 at `POOL_ENTRIES` 7 (the largest allowed) | synthesis, 547698d |
 | Coverage, lines and branches | at least 90% | 99.5% and 99.3% | coverage run, 94d1e8c |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | mutant run, 94d1e8c |
-| Setup slack, routed, flow's extraction | not negative | +4.4 ps | route-3, 7e2b499 |
-| Hold slack, routed, fast corner | not negative | +9.0 ps | route-3, 7e2b499 |
-| Setup and hold, sign-off, all modes and corners | not negative | +9.2 ps (slow) and +8.7 ps (fast) | signoff-2, 7e2b499 |
-| DRC, LVS, routing, electrical, gate-level runs, RTL check | clean | pass | signoff-2, 7e2b499 |
-| Global route overflow | none | 2 tracks on M2 (detailed routing clean) | route-3, 7e2b499 |
-| Scan chains | 16, balanced | 1,104 to 1,105 flops, one lockup latch | route-3, 7e2b499 |
-| SLVT share | at most 28% | 11.6% (synthesis) | synthesis, 0280507 |
-| Flops behind clock gates | at least 95% | 97.2% (synthesis) | synthesis, 0280507 |
-| Idle power ratio | at most 15% | 6.6% | power-2, route-3 layout (7e2b499) |
-| Partial-load power ratio | at most 35% | 46.1% (open) | power-2, route-3 layout (7e2b499) |
-| Static IR drop | at most 2.4% at full load | 37.6% VDD, 26.2% VSS (open) | signoff-2, 7e2b499 |
+| Setup slack, routed, flow's extraction | not negative | +13.3 ps | route-4, 51cc66f |
+| Hold slack, routed, fast corner | not negative | +8.4 ps | route-4, 51cc66f |
+| Setup and hold, sign-off, all modes and corners | not negative | +17.2 ps (slow) and +8.5 ps (fast) | signoff-3, 547698d |
+| DRC, LVS, routing, electrical, crossings, gate-level runs, RTL check | clean | pass | signoff-3, 547698d |
+| Global route overflow | none | 10 tracks (detailed routing clean) | route-4, 51cc66f |
+| Scan chains | 16, balanced | 1,103 to 1,104 flops, one lockup latch, all shift | route-4, 7155ee5 |
+| SLVT share | at most 28% | 22.6% (routed) | power-3, route-4 layout |
+| Flops behind clock gates | at least 95% | 97.2% (routed) | power-3, route-4 layout |
+| Idle power ratio | at most 15% | 6.2% | power-3, route-4 layout |
+| Partial-load power ratio | at most 35% | 45.7% (open) | power-3, route-4 layout |
+| Static IR drop, SRAMs at the requirements' estimate | at most 3% at 1.25 times full load | 3.27% VDD (open), 2.26% VSS | power-3, route-4 layout |
+| Static IR drop, sign-off's load | at most 2.4% at full load | 5.77% VDD, 8.07% VSS (open) | signoff-3, 547698d |
 
-runs/ holds the run table and the run records; runs/signoff_first_pass.rst
-gives the first whole sign-off run.
+runs/ holds the run table and the run records, one for each whole sign-off
+run and one for the power grid rework.
 
 ## RTL freeze
 
@@ -48,20 +49,17 @@ commit.
 
 ## What is open
 
-- Static IR drop is far over its limit. Sign-off counts the register files'
-  Liberty power (7.2 mW each under the workload) on top of the 1.1 mW
-  estimate, and even at the estimates alone the drop is 15% at 1.25 times full
-  load. Most of it lies between each bump's single feed point and the M8 and
-  M9 mesh around it; fed at every M9 node, the grid below drops 1.6% (VDD)
-  and 2.8% (VSS).
-- The partial-load ratio is 46.1% against 35%; the clock tree, the trunk
-  registers and the active slices' pools do not scale with traffic (review
-  finding 7 expected a floor near 40%).
-- Run signoff-2 (the layout built from the fixed RTL) failed its crossing
-  check on 29 registers that the core reset synchronizer clears at once; the
-  entry that lists them is restored (563eca4) and has not yet been seen
-  passing in a whole run.
-- The cell count is 56,499 at the largest allowed pool, short of the
+- Static IR drop at the requirements' SRAM power is 3.27% on VDD against 3%
+  (VSS 2.26%). The worst pins are the row ends in the channel between the `l1`
+  and `l2` buffer SRAMs, 4.5 um from the nearest VDD strap on M5
+  (doc/power.rst, Static IR drop).
+- Sign-off's own drop check reads 5.77% and 8.07% against 2.4%, because it
+  adds the 1.1 mW SRAM estimate to each register file's Liberty power (about
+  7.2 mW), 187 mW for the SRAMs where the requirements count 24 mW. The
+  locked `macro_mw` limit therefore misstates the requirements' load.
+- The partial-load ratio is 45.7% against 35%. Two of five ports at line rate
+  already move 40% of the beats (review finding 7 expected a floor near 40%).
+- The cell count is 56,524 at the largest allowed pool, short of the
   80,000-cell estimate.
 
 ## Building
@@ -72,7 +70,7 @@ tools/README.rst, Verilator, OpenROAD and, for `make model`, Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and the four-state check through sign-off, synthesis and its proof, the layout to the final DEF with a slack gate, the routed netlist's proof, the floorplan and scan checks, the scan shift simulation, and the early check on the placed DEF |
+| `make ci` | the test command: bench, mutants and the four-state check through sign-off, synthesis and its proof, the layout to the final DEF with a slack gate, the check of the sign-off configuration's feed points against the grid, the routed netlist's proof, the floorplan and scan checks, the scan shift simulation, and the early check on the placed DEF |
 | `make bench` | sign-off's lock, design and bench checks |
 | `make synth`, `make equivalence` | synthesis and its proof against the RTL |
 | `make flow-groute` | layout through global route |
