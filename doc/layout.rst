@@ -513,11 +513,12 @@ that the router or the antenna check leaves.
 
 A scripted ECO stage extracts the routed layout with the platform's RC rules
 and times it. Where setup or hold slack is below the margins in the settings
-(0 ps), it repairs on the extracted wires, places the new and changed cells,
-removes the wires of every net with a changed or moved pin and routes them
-again. On the present layout no round is needed. On an earlier routed
-layout, with margins of 15 ps setup and 10 ps hold, it ran one round in 43 s: 5,753 nets routed again, no router
-violation, setup from 4.5 to 8.7 ps and hold from 4.8 to 7.1 ps.
+(5 ps setup, 0 ps hold), it repairs on the extracted wires, places the new and
+changed cells, removes the wires of every net with a changed or moved pin and
+routes them again. Routing again can leave new misses, so the round repeats,
+up to three times, while a margin is missed and the last round gained. On the
+present layout (run route-4) one round took hold from -6.0 to +8.4 ps, with
+1,461 nets routed again and no router violation.
 
 The last stage fills the rows with ``FILLER`` and ``FILLERxp5`` cells of both
 thresholds (no decap, which could break spacing to the wires), connects the
@@ -527,33 +528,33 @@ extracts the parasitics (``pfu.spef``) and writes the final timing reports.
 Results
 -------
 
-Worst slack in ps, over both corners; TNS was 0 wherever the slack is
-positive.
+Worst slack in ps over both corners on the layout of run route-4; TNS was 0
+wherever the slack is positive.
 
 ==================== ======= ========= ======= ===============================
 Stage                Setup   TNS       Hold    Wires
 ==================== ======= ========= ======= ===============================
-8 detail             +0.5    0         (ideal) placement estimate
-9 cts                +6.9    0         +5.1    placement estimate
-10 groute, first     -18.0   -311      -10.9   global routes, before repair
-10 groute            +0.9    0         +6.7    global routes
-12 eco               +6.2    0         +4.8    extracted, all modes
-13 final             +6.2    0         +4.8    extracted, ``func``
+8 detail             -3.9    -12       (ideal) placement estimate
+9 cts                +8.0    0         +10.0   placement estimate
+10 groute, first     -7.9    -30       -13.4   global routes, before repair
+10 groute            +12.2   0         +10.0   global routes
+12 eco, routed       +13.4   0         -6.0    extracted, before the round
+12 eco               +13.3   0         +8.4    extracted, after one round
+13 final             +13.3   0         +8.4    extracted, ``func``
 ==================== ======= ========= ======= ===============================
 
-The final slack by corner is +6.2 ps setup and +13.8 ps hold at the slow
-corner, and +141 ps setup and +4.8 ps hold at the fast one. Global route left
-two tracks of overflow, the detailed router no violation and the antenna
-check nothing. Cell utilization is 70.2% after the routing repair, from 56%
-at the floorplan. The SRAMs' timing views are typical only, so paths into and out of
+The final slack by corner is +13.3 ps setup and +20.8 ps hold at the slow
+corner, and +141 ps setup and +8.4 ps hold at the fast one. Global route left
+ten tracks of overflow, the detailed router no violation and the antenna check
+nothing. Cell utilization is 71.5% after the routing repair, from 56% at the
+floorplan. The SRAMs' timing views are typical only, so paths into and out of
 them are estimates.
 
-Sign-off's slack and electrical groups pass on ``pfu_final.def`` in all three
-modes at all three corners, with a worst setup slack of +11.2 ps (slow) and a
-worst hold slack of +0.2 ps (typical and fast), on a path from ``scan_in[14]``
-to a scan input (run record "First routed layout"). Sign-off reads that hold
-path 4.6 ps worse than the flow does, so the flow's hold margin of 5 ps is
-too thin for it.
+Sign-off's slack and electrical groups pass on this layout in all three modes
+at all three corners, with a worst setup slack of +17.2 ps (slow) and a worst
+hold slack of +8.5 ps (fast) in run signoff-3. On the first routed layout
+sign-off read a hold path 4.6 ps worse than the flow did, so the flow's hold
+margin is now 10 ps.
 
 .. image:: images/pfu_routed.png
    :width: 100%

@@ -186,8 +186,9 @@ meets its limit, and VDD misses by 1.9 mV. The map shows where:
 
 M5 straps at twice the density removed the channel hot spot in the trials, but
 their via stacks cost the grant loop 28 ps of setup at global route (run
-record Power grid rework). The next step is a pair of M5 straps at the row ends
-of each channel beside a macro, which adds no via stacks in the open core.
+record Power grid rework). The next step to try is a pair of M5 straps at the
+row ends of each channel beside a macro, which would add no via stacks in the
+open core.
 
 Sign-off's drop check uses each SRAM's Liberty power plus the estimate (about
 187 mW for the macros), and reads 5.77% on VDD and 8.07% on VSS at 1.0 times
