@@ -15,3 +15,4 @@ ir-exp-1,69829ff,grid trials,,,,,,,scratch grid trials on the route-3 layout (no
 route-4,51cc66f,final,13.26,0,8.42,10,0,,grid with 16 um bump pads; M8 M9 2 um at 6.25 um; M6 at 5.4 um; one ECO round
 power-3,51cc66f,own power scripts,,,,,,,route-4 layout; standard cells 74.2 mW full load; idle 6.2%; partial 45.7%; gated flops 97.2%; SLVT 22.6%
 power-3-ir,51cc66f,own IR map,,,,,,,route-4 layout at 1.25x full load: 22.86 mV VDD (3.27%) and 15.80 mV VSS (2.26%)
+signoff-3,547698d,sign-off,17.2,0,8.5,10,0,13347,make signoff on a clean checkout of the route-4 layout; all checks pass but ir (5.77%/8.07%); constraint audit passes; stale pending rows removed after

@@ -11,8 +11,10 @@ and runs memory BIST over all 25 macros. It is one flat ASAP7 block at
 ![Routed layout](doc/images/pfu_routed.png)
 
 The design is **not signed off**. It is routed to GDS with setup and hold met
-in every mode and corner, but static IR drop and the partial-load power ratio
-miss their limits, and signoff/pending lists them with their figures.
+in every mode and corner, and the last whole sign-off run (signoff-3, `make
+signoff` on a clean checkout) passed every check but static IR drop. Static IR
+drop and the partial-load power ratio miss their limits, and signoff/pending
+lists them with their figures.
 
 ## Targets and results
 
@@ -20,13 +22,14 @@ miss their limits, and signoff/pending lists them with their figures.
 |---|---|---|---|
 | Line rate in `workload` | at least 99.5% | 99.98% | bench, 94d1e8c |
 | Pin to pin, uncontended | at most 8 cycles | 7 / 7 / 8 cycles for 1 / 2 / 3 beats | bench, 94d1e8c |
-| Cells | about 80,000 | 56,524 at `POOL_ENTRIES` 7 (the largest allowed) | synthesis, 547698d |
+| Cells | about 80,000 | 56,499 at `POOL_ENTRIES` 7 (the largest allowed) | signoff-3, 547698d |
 | Coverage, lines and branches | at least 90% | 99.5% and 99.3% | coverage run, 94d1e8c |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | mutant run, 94d1e8c |
 | Setup slack, routed, flow's extraction | not negative | +13.3 ps | route-4, 51cc66f |
 | Hold slack, routed, fast corner | not negative | +8.4 ps | route-4, 51cc66f |
 | Setup and hold, sign-off, all modes and corners | not negative | +17.2 ps (slow) and +8.5 ps (fast) | signoff-3, 547698d |
 | DRC, LVS, routing, electrical, crossings, gate-level runs, RTL check | clean | pass | signoff-3, 547698d |
+| Constraint audit (sdc, clocks, constrained, exceptions) | clean | pass | signoff-3, 547698d |
 | Global route overflow | none | 10 tracks (detailed routing clean) | route-4, 51cc66f |
 | Scan chains | 16, balanced | 1,103 to 1,104 flops, one lockup latch, all shift | route-4, 7155ee5 |
 | SLVT share | at most 28% | 22.6% (routed) | power-3, route-4 layout |
@@ -43,7 +46,7 @@ run and one for the power grid rework.
 
 The RTL is frozen at commit 0280507. The bench, coverage, mutants, gate-level
 runs on the synthesized and routed netlists, the RTL-to-netlist check and
-equivalence all pass on it (run signoff-2). From here on an RTL change needs a
+equivalence all pass on it (run signoff-3). From here on an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
 commit.
 
@@ -59,8 +62,11 @@ commit.
   locked `macro_mw` limit therefore misstates the requirements' load.
 - The partial-load ratio is 45.7% against 35%. Two of five ports at line rate
   already move 40% of the beats (review finding 7 expected a floor near 40%).
-- The cell count is 56,524 at the largest allowed pool, short of the
+- The cell count is 56,499 at the largest allowed pool, short of the
   80,000-cell estimate.
+- Six mutants survive with no test that kills them yet (2 of 30 and 4 of 20,
+  both within their bars), listed in the record of the third whole sign-off
+  run in runs/.
 
 ## Building
 
