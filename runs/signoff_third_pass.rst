@@ -93,8 +93,23 @@ Notes that the report gives and that stand as weaknesses:
 Own checks
 ----------
 
-The own checks then ran in the same ``make signoff``: the four-state checks,
-the routed netlist's proof and the gating share passed. ``scan-final`` failed
-in the checkout, because the chain trace there did not pass the clock inverter
-that timing repair had put into chain 3. The trace was fixed (commit 7155ee5)
-and the check then passed on the same layout, all 16 chains shifting.
+The own checks then ran in the same ``make signoff``:
+
+================== ======== ====================================================
+Check              Result   Figure
+================== ======== ====================================================
+xcheck             pass     no control output unknown after reset
+xcheck-bad         pass     the lost-reset case fails as it must
+xcheck-gates       pass     four-state check on the gate netlist
+scan-final         fail     chain 3 reported broken (see below)
+equivalence-final  pass     routed netlist equal to the RTL
+gating-share       pass     97.2% of flops gated, 22.6% SLVT
+power-ratios       open     idle 6.2%, partial 45.7% against 35%
+ir-map             open     VDD 3.27%, VSS 2.26% at 1.25 times against 3%
+================== ======== ====================================================
+
+``scan-final`` failed in the checkout because the chain trace there did not
+pass the clock inverter that timing repair had put into chain 3. The trace was
+fixed (commit 7155ee5), and ``scan-final`` then passed in the same build
+folder on the same layout, with all 16 chains whole and shifting. The power
+figures equal those of run power-3, which was made on the same layout.
