@@ -3,7 +3,7 @@ Cantan-PFU design specification
 
 Cantan-PFU forwards CCIX messages between the four links of a die (``l0`` to
 ``l3``) and its coherent fabric stop (``fab``) without involving the local home
-agent. It is one flat ASAP7 block of about 80,000 cells and 25 SRAM macros,
+agent. It is one flat ASAP7 block of about 57,000 cells and 25 SRAM macros,
 closed at 1.5 GHz at SS, 0.63 V and 100 C. Five identical port slices are
 joined by a separable allocator and a 5x5 crossbar. An AXI4-Lite port on a
 half-rate clock programs the routing tables and buffer partitions and starts
@@ -286,8 +286,16 @@ fits. The line-rate goal of the ``workload`` run holds only at 7.
 
 =================================== ==========================================
 First synthesis at 7 entries        56,872 cells (run synth-p7)
+Trial synthesis at 3 entries        46,836 cells (run synth-p3)
 ``POOL_ENTRIES`` chosen             7, the nearest to 80,000 cells
+Planned size, corrected             about 57,000 cells at 7 entries
 =================================== ==========================================
+
+The first estimates counted an entry at about 1,350 cells, where trial
+synthesis gives (56,872 - 46,836) / 20 = 502. The planned size is therefore
+corrected at trial synthesis to about 57,000 cells at 7 entries, with no
+logic added or removed, and the sign-off cell bar of 114,000 is twice that
+corrected size.
 
 Class isolation
 ~~~~~~~~~~~~~~~

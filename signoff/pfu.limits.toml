@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 160000                        # twice the specification's estimate of 80,000
+cells = 114000                        # twice the planned size of about 57,000 cells at POOL_ENTRIES 7,
+                                      # corrected at trial synthesis from the first estimate of 80,000
 
 [limits]
 ir_drop_pct = 2.4                     # 3% at 1.25 times full-load power, taken at 1.0 times
@@ -9,9 +10,11 @@ ir_drop_pct = 2.4                     # 3% at 1.25 times full-load power, taken 
 top_layer = "M7"                      # M8 and M9 carry power only
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeregfile_64x64 = 1.1      # SRAM estimates for IR, an access every cycle
-macro_mw.fakeram7_64x21 = 0.4
+# No [power] macro_mw: sign-off adds it to each macro's Liberty power, which already
+# counts about 7.2 mW a register file at full load. The specification's SRAM estimates
+# (1.1 mW a register file, 0.4 mW a table macro) are each macro's whole power, so adding
+# them would count the SRAMs twice. Sign-off's drop is therefore taken at the Liberty's
+# SRAM power, above the estimates.
 
 # CLOCKS
 [[timing.clock]]
@@ -75,3 +78,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_line_rate_pct"        # FIGURE line_rate_pct of the workload run
 min = 99.5
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"               # the outline at 56% starting utilization of the frozen netlist
+max = 26700
