@@ -123,31 +123,48 @@ $(FLOW_RESULTS)/pfu.gds: $(FLOW_RESULTS)/pfu_final.def flow/gds.py
 	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_RESULTS)/times.txt
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlists with and without supplies, SPEF, SDC, and
-# Liberty for each corner, each corner in a session of its own.
+# The database, DEF, GDS, abstract LEF, netlists for simulation and for LVS,
+# SPEF, one SDC a mode, Liberty for each corner and the pin-order file. The
+# platform's extraction rules hold one corner, so one SPEF serves all three.
+# Each timing model is written in a session with its corner alone.
 FLOW_VIEWS := $(FLOW_RESULTS)/views
 FLOW_VIEW_CORNERS := slow typical fast
-flow-views: $(FLOW_RESULTS)/pfu.gds $(FLOW_VIEWS)/pfu.lef $(FLOW_VIEWS)/pfu.v $(FLOW_VIEWS)/pfu.sdc \
-            $(FLOW_VIEWS)/pfu.spef $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/pfu_$(corner).lib)
-	@cp $(FLOW_RESULTS)/pfu.gds $(FLOW_VIEWS)/pfu.gds
+FLOW_VIEW_MODES := func shift mbist
+FLOW_VIEW_FILES := $(addprefix $(FLOW_VIEWS)/,pfu.odb pfu.def pfu.gds pfu.lef pfu.v pfu_lvs.v pfu.spef pfu.pins) \
+                   $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/pfu_$(corner).lib) \
+                   $(foreach mode,$(FLOW_VIEW_MODES),$(FLOW_VIEWS)/pfu_$(mode).sdc)
+flow-views: $(FLOW_VIEW_FILES)
 	@ls $(FLOW_VIEWS)
 
-flow_view = @mkdir -p $(FLOW_VIEWS); echo "flow: view $1"; \
-	FLOW_VIEW=$1 FLOW_VIEW_CORNER=$2 $(FLOW_RUN) -log $(FLOW_VIEWS)/$1$2.log flow/views.tcl > /dev/null 2>&1 \
-	|| { tail -n 20 $(FLOW_VIEWS)/$1$2.log; exit 1; }
+flow_view = @mkdir -p $(FLOW_VIEWS); echo "flow: view $1 $2$3"; \
+	FLOW_VIEW=$1 FLOW_VIEW_CORNER=$2 FLOW_VIEW_MODE=$3 $(FLOW_RUN) -log $(FLOW_VIEWS)/$1$2$3.log flow/views.tcl > /dev/null 2>&1 \
+	|| { tail -n 20 $(FLOW_VIEWS)/$1$2$3.log; exit 1; }
+flow_view_copy = @mkdir -p $(FLOW_VIEWS); cp $< $@
+
+$(FLOW_VIEWS)/pfu.odb: $(FLOW_RESULTS)/13_final.odb
+	$(flow_view_copy)
+
+$(FLOW_VIEWS)/pfu.def: $(FLOW_RESULTS)/pfu_final.def
+	$(flow_view_copy)
+
+$(FLOW_VIEWS)/pfu.gds: $(FLOW_RESULTS)/pfu.gds
+	$(flow_view_copy)
+
+$(FLOW_VIEWS)/pfu.spef: $(FLOW_RESULTS)/pfu.spef
+	$(flow_view_copy)
+
+$(FLOW_VIEWS)/pfu.pins: flow/pfu.pins
+	$(flow_view_copy)
 
 $(FLOW_VIEWS)/pfu.lef: $(FLOW_RESULTS)/13_final.odb flow/views.tcl
 	$(call flow_view,abstract)
 
-$(FLOW_VIEWS)/pfu.v: $(FLOW_RESULTS)/13_final.odb flow/views.tcl
+$(FLOW_VIEWS)/pfu.v $(FLOW_VIEWS)/pfu_lvs.v &: $(FLOW_RESULTS)/13_final.odb flow/views.tcl
 	$(call flow_view,netlist)
 
-$(FLOW_VIEWS)/pfu.sdc: $(FLOW_RESULTS)/13_final.odb $(FLOW_RESULTS)/pfu.spef flow/views.tcl $(FLOW_CONSTRAINTS)
-	$(call flow_view,sdc)
-
-$(FLOW_VIEWS)/pfu.spef: $(FLOW_RESULTS)/pfu.spef
-	@mkdir -p $(FLOW_VIEWS)
-	cp $< $@
+$(FLOW_VIEWS)/pfu_%.sdc: $(FLOW_RESULTS)/13_final.odb $(FLOW_RESULTS)/pfu.spef flow/views.tcl \
+                         $(wildcard constraints/*.sdc constraints/*.tcl)
+	$(call flow_view,sdc,,$*)
 
 # The timing models read copies of the constraints without set_driving_cell.
 $(FLOW_VIEWS)/constraints.stamp: $(FLOW_CONSTRAINTS)

@@ -9,14 +9,25 @@ switch $view {
         write_abstract_lef $views/pfu.lef
     }
     netlist {
-        write_verilog -remove_cells $fill_cells $views/pfu.v
-        write_verilog -include_pwr_gnd $views/pfu_power.v
+        # Taps, fill and decap have no function, so the simulation netlist
+        # leaves them out. The LVS netlist keeps every cell and the supplies.
+        set physical {}
+        foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }]] {
+            set type [[[ord::get_db] findMaster $master] getType]
+            if {$type in {CORE_WELLTAP CORE_SPACER ENDCAP} || [string match DECAP* $master]} {
+                lappend physical $master
+            }
+        }
+        puts "views: physical cells [join $physical {, }]"
+        write_verilog -remove_cells $physical $views/pfu.v
+        write_verilog -include_pwr_gnd $views/pfu_lvs.v
     }
     sdc {
+        set mode $::env(FLOW_VIEW_MODE)
         read_spef $results/pfu.spef
         set ::clock_tree_built 1
-        read_sdc $::env(FLOW_SDC)
-        write_sdc $views/pfu.sdc
+        read_sdc constraints/pfu_$mode.sdc
+        write_sdc $views/pfu_$mode.sdc
     }
     liberty {
         # The model is written from constraints without set_driving_cell,
