@@ -175,6 +175,17 @@ $(FLOW_VIEWS)/constraints.stamp: $(FLOW_CONSTRAINTS)
 $(FLOW_VIEWS)/pfu_%.lib: $(FLOW_RESULTS)/13_final.odb $(FLOW_RESULTS)/pfu.spef $(FLOW_VIEWS)/constraints.stamp flow/views.tcl
 	$(call flow_view,liberty,$*)
 
+# VIEW CHECKS
+# Each view is read back as the chip team will read it, and each check must
+# also fail on its bad input in tests/cases/views_*.
+STA ?= sta
+YOSYS ?= yosys
+VIEWS_CHECK_DIR ?= $(FLOW_RESULTS)/views_check
+.PHONY: views-check
+views-check: $(FLOW_VIEW_FILES)
+	@PNR=$(PNR) OPENROAD=$(OPENROAD) STA=$(STA) KLAYOUT=$(KLAYOUT) YOSYS=$(YOSYS) FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	    scripts/views/check.sh $(FLOW_VIEWS) $(VIEWS_CHECK_DIR) $(RTL_FILES)
+
 # FLOORPLAN AND SCAN CHECK
 # Holds the settings, the floorplan and the placed design to the targets.
 FLOW_CHECKED ?= 8_detail
