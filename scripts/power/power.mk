@@ -38,7 +38,7 @@ POWER_ENV = FLOW_PLATFORM=$(POWER_PLATFORM) POWER_SDC=$(POWER_SDC) POWER_SPEF=$(
 POWER_RUN_OPENROAD = $(POWER_OPENROAD) -no_init -exit -threads $(POWER_THREADS)
 POWER_SCRIPTS := scripts/power/common.tcl scripts/power/parasitics.tcl
 
-.PHONY: gating-share power-ratios ir-map power-activity power-bad-inputs power-clean
+.PHONY: gating-share power-ratios power-breakdown ir-map power-activity power-bad-inputs power-clean
 
 # GATING AND VT SHARE
 gating-share:
@@ -96,6 +96,22 @@ power-activity: $(addprefix $(POWER_DIR)/runs/,$(addsuffix .saif,$(POWER_RUNS)))
 
 power-ratios: $(addprefix $(POWER_DIR)/runs/,$(addsuffix .power,$(POWER_RUNS)))
 	@tclsh scripts/power/power_ratios.tcl $(POWER_DIR)/runs $(IDLE_MAX_PCT) $(PARTIAL_MAX_PCT) $(POWER_SIGNOFF_REPORT)
+
+# BREAKDOWN BY UNIT AND CLASS
+# Reads the SAIF files that power-activity wrote and does not make them, so a
+# missing run fails here instead of starting the gate-level bench.
+POWER_BREAKDOWN_RUNS ?= $(POWER_RUNS)
+POWER_SAIF_DIR      ?= $(POWER_DIR)/runs
+POWER_BREAKDOWN_DIR ?= $(POWER_DIR)/breakdown
+power-breakdown:
+	@mkdir -p $(POWER_BREAKDOWN_DIR)
+	@$(POWER_ENV) POWER_DEF=$(POWER_DEF) POWER_RUNS="$(POWER_BREAKDOWN_RUNS)" POWER_SAIF_DIR=$(POWER_SAIF_DIR) \
+	    POWER_BREAKDOWN=$(POWER_BREAKDOWN_DIR)/breakdown.tsv \
+	    $(POWER_RUN_OPENROAD) -log $(POWER_BREAKDOWN_DIR)/breakdown.log scripts/power/power_breakdown.tcl \
+	    > $(POWER_BREAKDOWN_DIR)/breakdown.out 2>&1; \
+	    status=$$?; grep -h "^breakdown:\|POWER-ERROR\|^Error" $(POWER_BREAKDOWN_DIR)/breakdown.out; \
+	    if [ $$status -eq 0 ]; then grep -v '^#' $(POWER_BREAKDOWN_DIR)/breakdown.tsv | column -t -s "$$(printf '\t')"; fi; \
+	    exit $$status
 
 # IR DROP
 ir-map: $(POWER_DIR)/runs/workload.saif $(POWER_DEF) $(POWER_SOURCES) $(POWER_LIMITS)

@@ -58,3 +58,9 @@ case ir_source_off_top_layer openroad scripts/power/ir_map.tcl {
     POWER_LIMITS signoff/pfu.limits.toml
     POWER_SOURCES tests/fixtures/power/sources_on_m8.toml
 } {{is on M8, not on the top supply layer}}
+
+case breakdown_saif_missing openroad scripts/power/power_breakdown.tcl {
+    POWER_RUNS {workload idle partial}
+    POWER_SAIF_DIR tests/fixtures/power
+    POWER_BREAKDOWN breakdown.tsv
+} {{missing input: 'tests/fixtures/power/workload.saif'}}
