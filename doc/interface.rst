@@ -485,15 +485,5 @@ AXI reset (``axi_rst_n``)
 Integration notes
 -----------------
 
-* Link controllers reset their credit counts with ``rst_n``. They receive no
-  credits from a port until software enables it, and they may return
-  ``P_tx_crd`` from the 8th ``clk`` edge after release.
-* After a disable and a new enable, a link controller keeps its credits: the
-  unit returns only those that it has not advertised.
-* North-edge pins, west to east: ``l0``, ``l1``, ``l2``, ``l3``, ``fab``, each
-  port in its own fifth of the edge, on M5 and M7, in the order given in the
-  committed pin-order file. AXI, clocks, resets and test pins are on the
-  south edge.
-* ``axi_clk`` must be generated from the ``clk`` source, rising with every
-  other ``clk`` rising edge. The crossing is timed as synchronous.
-* ``scan_en`` and ``test_mode`` must be 0 in functional use.
+Pins, clocks, reset order, credit start, port budgets, power, scan and the
+BIST procedure as the chip sees them are in Cantan-PFU integration notes.

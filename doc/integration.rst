@@ -1,0 +1,395 @@
+Cantan-PFU integration notes
+============================
+
+Cantan-PFU is handed to the chip as one hardened ASAP7 block of 258.39 x
+103.14 um, with its five message ports on the north edge and AXI4-Lite,
+clocks, resets and test pins on the south edge. It runs at 1.5 GHz (``clk``)
+and 750 MHz (``axi_clk``) at SS, 0.63 V and 100 C, and is fed from VDD and
+VSS bumps on M9. These notes give what the chip team needs to place, clock,
+reset, power and test the block. What the ports carry and what the registers
+do is specified in Cantan-PFU interface, and we do not repeat it here.
+
+Unless a figure names another run, the figures below come from run views-1:
+``make views`` and ``make views-check`` on the routed layout of run route-4,
+the layout that run signoff-3 checked in full, with IR drop open.
+
+Pins
+----
+
+The 2,640 message pins are on the north edge, and each port has its own fifth
+of the core width (51.25 um), west to east ``l0``, ``l1``, ``l2``, ``l3``,
+``fab``. The rx side of a port (``P_rx_*`` and ``P_rx_crd``) is on M5 and the
+tx side (``P_tx_*`` and ``P_tx_crd``) on M7, and the two alternate pin by pin.
+Within each port, from west to east:
+
+* ``P_rx_data[255]``, ``P_tx_data[255]``, and so on down to bit 0, so that
+  ``rx_data[i]`` and ``tx_data[i]`` sit side by side;
+* ``class[1]``, ``class[0]``, ``eop``, ``sop``, ``valid``, ``crd[2]``,
+  ``crd[1]``, ``crd[0]``, each as an rx and tx pair.
+
+The link controllers and the fabric stop must present their pins in the same
+order. The pin-order file (``pfu.pins`` among the views) lists every pin as
+``edge layer name``, west to east, and is the order that the layout was made
+from.
+
+The 144 south pins are on M5, 55 um centred on the middle of the edge, in this
+order from west to east: ``scan_in[0]`` to ``scan_in[15]``, ``scan_en``,
+``test_mode``, the AXI write address, write data and write response channels,
+``axi_rst_n``, ``axi_clk``, ``clk``, ``rst_n``, the AXI read address and read
+data channels, and ``scan_out[0]`` to ``scan_out[15]``.
+
+================= ======= ====== ================= =============== ==============
+Edge              Layer   Pins   Pin shape (um)    Least pitch     Mean pitch
+================= ======= ====== ================= =============== ==============
+north             M5      1,320  0.024 x 0.084     0.096 um        0.194 um
+north             M7      1,320  0.032 x 0.070     0.128 um        0.194 um
+south             M5      144    0.024 x 0.084     0.144 um        0.384 um
+================= ======= ====== ================= =============== ==============
+
+The least pitch is two tracks on M5 (0.048 um) and on M7 (0.064 um). Pins are
+placed only on tracks that the block's own M5 and M7 straps leave free, which
+is why the least pitch lies below the mean. Signals use M2 to M7 inside the
+block, and M8 and M9 hold its power grid.
+
+Clocks
+------
+
+================ =========== ============ ===============================================
+Clock            Period      Mode         Source
+================ =========== ============ ===============================================
+``clk``          666.67 ps   func, mbist  chip clock source
+``axi_clk``      1,333.34 ps func, mbist  ``clk`` source divided by two outside the block
+both             10 ns       shift        tester
+================ =========== ============ ===============================================
+
+``axi_clk`` must come from the ``clk`` source, with each of its rising edges on
+a rising edge of ``clk``, every other one. Which of the two ``clk`` edges it
+takes after reset is free, because the crossing between the AXI slave and the
+registers uses a four-phase handshake that works with either. The crossing is
+timed as synchronous, with one ``clk`` period in the worst alignment, so the
+two clocks must reach the block's pins with their rising edges aligned. The
+uncertainty allowed for is 20 ps for setup and 8 ps for hold.
+
+The insertion delay inside the block, from the clock pin to the registers, is
+given in each timing model as its clock tree path. At zero input slew:
+
+=========== ======================= =======================
+Corner      ``clk``, early to late  ``axi_clk``, early to late
+=========== ======================= =======================
+slow        224.5 to 273.6 ps       266.2 to 281.2 ps
+typical     171.0 to 208.9 ps       197.3 to 209.2 ps
+fast        140.3 to 173.8 ps       157.0 to 167.2 ps
+=========== ======================= =======================
+
+The chip's tree must allow for these, because the port budgets below count
+from the registers inside the block and not from its clock pins.
+
+Resets
+------
+
+Both resets are active low and may be asserted at any time, alone or
+together, without regard to the clocks. Each is released through a two-stage
+synchronizer on its own clock, which ``test_mode`` bypasses.
+
+============== ======================== ====================================
+Reset          Minimum length           Clears
+============== ======================== ====================================
+``rst_n``      16 ``clk`` cycles        the data path, pools, credit counts,
+                                        partitions, ``PORT_ENABLE``, errors,
+                                        drop counts and BIST, but not the
+                                        tables
+``axi_rst_n``  8 ``axi_clk`` cycles     the AXI transfer in flight, but not
+                                        the configuration
+============== ======================== ====================================
+
+Both lengths are 10.7 ns, so one reset pulse from the chip can serve both
+domains. The block needs no order between the two, on assertion or on
+release. What it does need:
+
+* The link controllers and the fabric stop reset their credit counts with
+  ``rst_n``.
+* They return no link credit on ``P_tx_crd`` before the 8th ``clk`` rising
+  edge after ``rst_n`` is seen high (edge 1 is the first rising edge with
+  ``rst_n`` high). A credit that arrives earlier is lost.
+* AXI accesses are accepted again within 8 ``axi_clk`` cycles after either
+  reset is released.
+* ``scan_en`` and ``test_mode`` are 0 in functional use.
+
+The behaviour of each reset at the pins, and of a transfer that a reset
+meets, is given in Cantan-PFU interface (Resets).
+
+Credits
+-------
+
+Every port leaves core reset disabled and returns no credit until software
+enables it through ``PORT_ENABLE``, because the routing tables are not reset.
+The first enable returns the partition size of each class (22, 21 and 21
+after reset), one credit per class per cycle on ``P_rx_crd``, starting no
+later than 4 ``clk`` cycles after ``s_axi_bvalid`` of the enable write rises.
+A link controller therefore sees its first credit only after software has
+enabled the port.
+
+After a disable and a new enable, a link controller keeps the credits that it
+holds, since the block returns only those that it has not advertised. The
+bound of 3 cycles from a beat leaving the buffer to its credit applies once
+the initial credits are out (Cantan-PFU interface, Credits).
+
+Port timing budgets
+-------------------
+
+Each port's external delay is a share of its clock's period, counted from
+the mean clock arrival at the block's registers, with a hold requirement of 0
+at the same point:
+
+============ =========== ==================== =============================
+Ports        Clock       Budget outside       Left inside
+============ =========== ==================== =============================
+``l0`` to    ``clk``     267 ps in, 267 ps    399.67 ps, uncertainty
+``l3``                   out                  included
+``fab``      ``clk``     333 ps in, 333 ps    333.67 ps, uncertainty
+                         out                  included
+``s_axi_*``  ``axi_clk`` 667 ps in, 667 ps    666.34 ps, uncertainty
+                         out                  included
+``scan_*``   ``clk``     30% of the period    in shift, 7 ns of 10 ns
+============ =========== ==================== =============================
+
+The budgets assume a ``BUFx4_ASAP7_75t_L`` driving each input and 5 fF on
+each output. Every port that switches goes through a buffer at the block's
+edge.
+
+The views check times each timing model in a top of its own against these
+budgets, with ideal clocks, so that the timer takes the model's arcs from its
+registers (early clock tree path at capture, late at launch). Worst slack over
+each group of ports:
+
+======================== ================ ================ ================
+Ports, setup / hold      slow             typical          fast
+======================== ================ ================ ================
+links, inputs            +97.7 / +93.6    +170.7 / +62.6   +211.7 / +48.5
+links, outputs           +102.7 / +93.2   +180.2 / +63.1   +225.3 / +46.7
+fabric, inputs           +109.3 / +88.9   +167.8 / +60.3   +197.3 / +49.2
+fabric, outputs          +107.0 / +105.1  +162.8 / +73.4   +191.3 / +55.7
+AXI, inputs              +432.1 / +60.7   +497.0 / +42.2   +530.5 / +29.0
+AXI, outputs             +455.6 / +103.7  +517.5 / +69.7   +551.8 / +50.6
+======================== ================ ================ ================
+
+Slack is in ps. Sign-off times the same budgets on the flat layout in every
+mode and corner, and passed with a worst setup slack of +17.2 ps and a worst
+hold slack of +8.5 ps over the whole block (run signoff-3). Eleven inputs
+(``s_axi_wdata[31:21]``) are read by no register and nine outputs
+(``s_axi_bresp[0]``, ``s_axi_rresp[0]``, ``s_axi_rdata[31:25]``) are tied, so
+they have no timing arc.
+
+Power
+-----
+
+Bumps and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+Every IR figure of the block assumes the chip's bump array: a 50 um array
+whose first bump is 25 um from the die's lower-left corner in both
+directions, VDD and VSS alternating as a checkerboard with VDD first, each
+bump a 16 um square pad on M9. Over the block that gives ten bumps:
+
+====== =========================================== ===========================================
+Rail   Bumps (x, y in um, from the die's corner)   Feed points
+====== =========================================== ===========================================
+VDD    (25, 25), (75, 75), (125, 25), (175, 75),    80: 8 on each of the two M9 straps under
+       (225, 25)                                    each pad, 2 um apart
+VSS    (25, 75), (75, 25), (125, 75), (175, 25),    80, likewise
+       (225, 75)
+====== =========================================== ===========================================
+
+The block's M8 and M9 straps are 2 um wide at a pair pitch of 6.25 um, which
+divides the bump pitch, so every pad covers two straps of its net. The flow's
+bump script reads the M9 straps from the grid and writes the feed points, and
+the sign-off configuration carries the same list as its power sources
+(``make flow-sources-check`` fails when the two differ). A bump array at
+another pitch or offset needs new IR figures.
+
+SRAM power
+~~~~~~~~~~
+
+The SRAM macros have abstract views only, so their power is an estimate, at
+an access every cycle:
+
+============================ ====== ============== ============
+Macro                        Count  Each           Total
+============================ ====== ============== ============
+``fakeregfile_64x64``        20     1.1 mW         22 mW
+``fakeram7_64x21``           5      0.4 mW         2 mW
+============================ ====== ============== ============
+
+Standard cells draw 74.2 mW at full load at the typical corner (run power-3).
+Sign-off's own power check counts the macros by their Liberty power plus the
+estimate, 187.1 mW of 261.5 mW in all (run signoff-3).
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+The limit is 3% of the supply per rail at 1.25 times full-load power, which is
+2.4% at full load, since static drop is linear in current. The block was
+analysed as the only level, fed at the feed points above, so its figures
+take the whole limit. In the chip the drop of the chip's grid and package
+above the bumps adds to the block's, and the 3% must be shared between the
+levels: the chip's share is what the block leaves.
+
+================ ==================== ==================== ====================
+Rail             Block, 1.25 times    Limit                Run
+================ ==================== ==================== ====================
+VDD              22.86 mV (3.27%)     21 mV (3%)           power-3
+VSS              15.80 mV (2.26%)     21 mV (3%)           power-3
+================ ==================== ==================== ====================
+
+VDD already takes more than the whole limit, so at present nothing is left for
+the chip on that rail (see Open misses).
+
+Scan
+----
+
+Every flop outside the two reset synchronizers is a scan flop, in 16 chains
+from ``scan_in[c]`` to ``scan_out[c]``, of 1,103 to 1,104 flops each (run
+route-4). One chain starts with the ``axi_clk`` flops and passes to the
+``clk`` flops through one lockup latch. The scan flop has an inverting output
+only, so a chain with an odd number of flops delivers its input inverted.
+
+Shift mode holds:
+
+============== ======= ====================================================
+Pin            Value   Reason
+============== ======= ====================================================
+``scan_en``    1       selects the scan inputs and opens every clock gate
+``test_mode``  1       bypasses the reset synchronizers
+``rst_n``      1       the flops' resets are not synchronized in test mode
+``axi_rst_n``  1       likewise
+``clk``        10 ns   in phase with ``axi_clk``
+``axi_clk``    10 ns   in phase with ``clk``
+============== ======= ====================================================
+
+The scan pins, and every functional port in shift, take 30% of the 10 ns
+period outside the block. The modes are ``func``, ``shift`` and ``mbist``, so
+capture is not timed at speed, and no ATPG patterns come with the block.
+
+Memory BIST
+-----------
+
+BIST runs March C- over all 25 macros at once, started and read through AXI
+(Cantan-PFU interface, Memory BIST):
+
+1. Write ``PORT_ENABLE`` to 0, and read ``PORT_STATUS`` until every port is
+   disabled in effect and every ingress and egress is empty.
+2. Write 1 to ``BIST_CTRL[0]``. The write gets SLVERR and has no effect unless
+   the conditions of step 1 hold and BIST is idle.
+3. Read ``BIST_STATUS`` until busy is 0 and done is 1, which takes under 2,000
+   ``clk`` cycles. Enable writes and table accesses get SLVERR meanwhile, and
+   arriving beats are dropped.
+4. Read the result, then write the routing tables again, since BIST leaves
+   March data in them, and enable the ports.
+
+============ ================ ======= ================================================
+Address      Register         Access  Fields
+============ ================ ======= ================================================
+0x004        PORT_ENABLE      RW      [4:0] enable per port
+0x008        PORT_STATUS      RO      [4:0] enable in effect, [12:8] ingress empty,
+                                      [20:16] egress empty
+0x010        BIST_CTRL        WO      [0] start
+0x014        BIST_STATUS      RO      [0] busy, [1] done, [2] fail
+0x018        BIST_FAIL        RO      [24:0] failing macros: bit 4p + b is buffer bank
+                                      b of port p, bit 20 + p the table of port p
+============ ================ ======= ================================================
+
+Sign-off times BIST in its own mode (``mbist``) at the functional clocks. The
+bench's gate-level runs, ``mbist`` among them and ``mbist_fault`` with one
+stuck bit that BIST_FAIL must report, run on the routed netlist in sign-off's
+gatesim check, which passed in run signoff-3. That netlist is the simulation
+netlist of the views, ``pfu.v``, which sign-off writes again from the final
+DEF. Gate-level runs of the chip should take ``pfu.v`` too: it has no taps,
+fill or decap, which have no simulation models, and no supply ports.
+
+Open misses
+-----------
+
+The block is not signed off. These misses stand at present, and the figures
+will be replaced by those of the final sign-off run:
+
+================================= ===================== ============== ============
+Target                            Result                Limit          Run
+================================= ===================== ============== ============
+static IR drop, VDD, 1.25 times   3.27%                 3%             power-3
+sign-off's IR drop, VDD and VSS   5.77% and 8.07%       2.4%           signoff-3
+partial-load power ratio          45.7%                 35%            power-3
+================================= ===================== ============== ============
+
+Sign-off's drop is at its own macro load (above), and the partial-load ratio
+misses because two of five ports at line rate already move 40% of the beats
+(Cantan-PFU design specification, Power).
+
+Hand-off views
+--------------
+
+``make views`` writes every view from the final layout into
+``build/flow/views/``, and ``make views-check`` reads each one back and then
+makes sure that each check fails on its bad input in ``tests/cases/``. Each
+timing model is written in a session with its corner alone, from constraints
+without the input driving cell. The platform's extraction rules hold one
+corner, and sign-off extracts ASAP7 with one set too, so one SPEF serves all
+three corners.
+
+=================== ===================== ==================================================
+View                File                  Check in ``make views-check``
+=================== ===================== ==================================================
+routed database     ``pfu.odb``           read by the router and compared line by line
+                                          with the DEF read by OpenROAD: die, every pin,
+                                          cell place and net; every cell placed and in
+                                          the die, every net of two pins or more routed
+final DEF           ``pfu.def``           as above
+GDS                 ``pfu.gds``           one top cell ``pfu`` within the die; each cell
+                                          placed as often as in the DEF and drawn, but
+                                          the SRAM abstracts
+abstract LEF        ``pfu.lef``           pins against the pin-order file (names, edge,
+                                          layer, order along the edge) and against the
+                                          DEF (shapes); size against the die
+timing models       ``pfu_slow.lib``,     pins and directions against the LEF; every
+                    ``pfu_typical.lib``,  port timed against its budget with no negative
+                    ``pfu_fast.lib``      setup or hold slack
+simulation netlist  ``pfu.v``             ports equal to the RTL top's; cells equal to
+                                          the DEF's without taps, fill and decap
+LVS netlist         ``pfu_lvs.v``         ports equal to the RTL top's and the supplies;
+                                          cells equal to the DEF's
+parasitics          ``pfu.spef``          every name found in ``pfu.v``, every driven net
+                                          with a load annotated
+constraints         ``pfu_func.sdc``,     read on ``pfu.v`` without a message; both clocks
+                    ``pfu_shift.sdc``,    at the mode's periods; every port with a delay,
+                    ``pfu_mbist.sdc``     case value or bound
+pin order           ``pfu.pins``          with the LEF, as above
+=================== ===================== ==================================================
+
+The constraints are the project's per-mode SDC files written out on the
+final layout, so that the port budgets name the register that stands for the
+mean clock arrival and no helper script is needed to read them.
+
+In run views-1 every view passed its check and every bad input failed its
+check with the expected messages:
+
+=============================== ====================================================
+Bad input                       Failure
+=============================== ====================================================
+DEF with one cell moved 1 mm    cell outside the die; database and DEF differ
+pin order with two pins         order differs at pin 1045; a pin on the wrong
+swapped and one layer changed   layer
+timing model with one pin       pin missing from the Liberty; fabric inputs miss
+renamed and a hold arc read     setup by 87.0 ps
+as setup
+simulation netlist without      port missing; a tap cell in the simulation netlist
+``l2_rx_sop``, one cell made
+a tap
+SPEF with one net renamed       net not found
+func SDC with a port renamed    port not found; ``clk`` at 700 ps
+and the period changed
+GDS with one cell removed and   cell count differs from the DEF; cell without
+one cell emptied                layout
+=============================== ====================================================
+
+``make views-check`` takes about 5 minutes and ends with the line
+``views check: 18 passed, 0 failed``. It does not judge DRC, LVS or timing of
+the flat layout, which are sign-off's.
