@@ -301,10 +301,11 @@ Address      Register         Access  Fields
 Sign-off times BIST in its own mode (``mbist``) at the functional clocks. The
 bench's gate-level runs, ``mbist`` among them and ``mbist_fault`` with one
 stuck bit that BIST_FAIL must report, run on the routed netlist in sign-off's
-gatesim check, which passed in run signoff-3. That netlist is the simulation
-netlist of the views, ``pfu.v``, which sign-off writes again from the final
-DEF. Gate-level runs of the chip should take ``pfu.v`` too: it has no taps,
-fill or decap, which have no simulation models, and no supply ports.
+gatesim check, which passed in run signoff-3. Sign-off writes that netlist
+from the final DEF itself. The netlist for gate-level runs outside sign-off,
+the chip's included, is the simulation netlist of the views, ``pfu.v``,
+written from the same final layout: it has no taps, fill or decap, which have
+no simulation models, and no supply ports.
 
 Open misses
 -----------
