@@ -19,9 +19,19 @@ proc toml_lines {path pattern} {
     close $channel
     return $found
 }
-set macro_mw [toml_lines [env_value POWER_LIMITS] {^\s*macro_mw\.(\w+)\s*=\s*([0-9.eE+-]+)}]
 set sources [toml_lines [env_value POWER_SOURCES] {^\s*sources\.(\w+)\s*=\s*(\[.*\])\s*$}]
-if {![dict size $macro_mw]} { fail "no macro_mw in [env_value POWER_LIMITS]" }
+
+# MACRO LOAD
+# Either each macro's estimate in mW by master name, or "liberty" for the
+# macros' own Liberty power from the activity, which is sign-off's load.
+set macro_mw [env_value POWER_MACRO_MW]
+set macro_liberty [expr {$macro_mw eq "liberty"}]
+if {!$macro_liberty} {
+    if {[llength $macro_mw] % 2} { fail "POWER_MACRO_MW is not a list of macro and mW" }
+    dict for {name value} $macro_mw {
+        if {![string is double -strict $value] || $value <= 0} { fail "no power estimate in mW for macro $name" }
+    }
+}
 
 # SOURCES
 # One feed point a bump, on the top strap of its net, as a square of the strap's width.
@@ -40,9 +50,9 @@ foreach net {VDD VSS} {
     close $channel
 }
 
-# The macros are read without their Liberty, so that their power is the
-# estimate alone and not the estimate on top of the model's own.
-read_design [env_value POWER_DEF] $typical_libs
+# With estimates the macros are read without their Liberty, so that their
+# power is the estimate alone and not the estimate on top of the model's own.
+read_design [env_value POWER_DEF] [expr {$macro_liberty ? [concat $typical_libs $macro_libs] : $typical_libs}]
 read_sdc [need_file [env_value POWER_SDC]]
 set parasitics [read_parasitics $spef]
 read_saif -scope [env_value POWER_SCOPE] [need_file [env_value POWER_SAIF]]
@@ -65,7 +75,7 @@ set cell_w 0.0
 set macro_w 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} continue
+    if {![$master isBlock] || $macro_liberty} continue
     if {![dict exists $macro_mw [$master getName]]} { fail "no power estimate for macro [$master getName]" }
     set power [expr {1e-3 * [dict get $macro_mw [$master getName]]}]
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$scale * $power}]
@@ -74,12 +84,21 @@ foreach inst [$block getInsts] {
 foreach cell [get_cells *] {
     set power [lindex [sta::instance_power $cell $scene] 3]
     if {!($power > 0)} continue
-    set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $cell] getName] -power [expr {($scale - 1.0) * $power}]
-    set cell_w [expr {$cell_w + $power}]
+    set inst [sta::sta_to_db_inst $cell]
+    if {$scale != 1.0} {
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {($scale - 1.0) * $power}]
+    }
+    if {[[$inst getMaster] isBlock]} {
+        set macro_w [expr {$macro_w + $power}]
+    } else {
+        set cell_w [expr {$cell_w + $power}]
+    }
 }
 if {!($cell_w > 0)} { fail "no cell power from the activity" }
-puts [format "ir: full load is %.3f mW of cells and %.3f mW of macros (estimate), analysed at %.2f times, %.3f mW" \
-    [expr {1e3 * $cell_w}] [expr {1e3 * $macro_w}] $scale [expr {1e3 * $scale * ($cell_w + $macro_w)}]]
+if {!($macro_w > 0)} { fail "no macro power" }
+puts [format "ir: full load is %.3f mW of cells and %.3f mW of macros (%s), analysed at %.2f times, %.3f mW" \
+    [expr {1e3 * $cell_w}] [expr {1e3 * $macro_w}] [expr {$macro_liberty ? "Liberty" : "estimate"}] \
+    $scale [expr {1e3 * $scale * ($cell_w + $macro_w)}]]
 
 # ANALYSIS
 # The worst drop is at a cell or macro pin, where the current is drawn, so the

@@ -14,7 +14,9 @@ POWER_THREADS   := 4
 POWER_BENCH_LIST ?= tb/pfu_tb.f
 POWER_SIGNOFF_REPORT ?= build/signoff/pfu/report.json
 POWER_SOURCES   ?= signoff/pfu.toml
-POWER_LIMITS    ?= signoff/pfu.limits.toml
+# The requirements' SRAM estimates for IR, each a macro's whole power at an
+# access every cycle; "liberty" takes the macros' Liberty power instead.
+IR_MACRO_MW     ?= fakeregfile_64x64 1.1 fakeram7_64x21 0.4
 
 # LIMITS
 GATED_MIN_PCT   := 95
@@ -114,11 +116,11 @@ power-breakdown:
 	    exit $$status
 
 # IR DROP
-ir-map: $(POWER_DIR)/runs/workload.saif $(POWER_DEF) $(POWER_SOURCES) $(POWER_LIMITS)
+ir-map: $(POWER_DIR)/runs/workload.saif $(POWER_DEF) $(POWER_SOURCES)
 	@mkdir -p $(POWER_DIR)/ir
 	@$(POWER_ENV) POWER_DEF=$(POWER_DEF) POWER_SAIF=$< POWER_IR_DIR=$(POWER_DIR)/ir \
 	    POWER_IR_SCALE=$(IR_SCALE) POWER_IR_MAX_PCT=$(IR_MAX_PCT) POWER_SUPPLY_V=$(POWER_SUPPLY_V) \
-	    POWER_SOURCES=$(POWER_SOURCES) POWER_LIMITS=$(POWER_LIMITS) \
+	    POWER_SOURCES=$(POWER_SOURCES) POWER_MACRO_MW="$(IR_MACRO_MW)" \
 	    $(POWER_RUN_OPENROAD) -log $(POWER_DIR)/ir/ir.log scripts/power/ir_map.tcl > /dev/null 2>&1; \
 	    status=$$?; grep -h "^ir:\|FAIL\|PASS\|POWER-ERROR\|^Error" $(POWER_DIR)/ir/ir.log; \
 	    if [ -f $(POWER_DIR)/ir/ir_map.svg ]; then \

@@ -45,9 +45,19 @@ case ir_vss_missing openroad scripts/power/ir_map.tcl {
     POWER_IR_SCALE 1.25
     POWER_IR_MAX_PCT 3
     POWER_SUPPLY_V 0.70
-    POWER_LIMITS signoff/pfu.limits.toml
+    POWER_MACRO_MW {fakeregfile_64x64 1.1 fakeram7_64x21 0.4}
     POWER_SOURCES tests/fixtures/power/sources_no_vss.toml
 } {{no sources.VSS}}
+
+case ir_macro_estimate_missing openroad scripts/power/ir_map.tcl {
+    POWER_SAIF tests/fixtures/power/other_scope.saif
+    POWER_IR_DIR ir
+    POWER_IR_SCALE 1.25
+    POWER_IR_MAX_PCT 3
+    POWER_SUPPLY_V 0.70
+    POWER_MACRO_MW {fakeregfile_64x64 1.1}
+    POWER_SOURCES signoff/pfu.toml
+} {{no power estimate for macro fakeram7_64x21}}
 
 case ir_source_off_top_layer openroad scripts/power/ir_map.tcl {
     POWER_SAIF tests/fixtures/power/other_scope.saif
@@ -55,7 +65,7 @@ case ir_source_off_top_layer openroad scripts/power/ir_map.tcl {
     POWER_IR_SCALE 1.25
     POWER_IR_MAX_PCT 3
     POWER_SUPPLY_V 0.70
-    POWER_LIMITS signoff/pfu.limits.toml
+    POWER_MACRO_MW {fakeregfile_64x64 1.1 fakeram7_64x21 0.4}
     POWER_SOURCES tests/fixtures/power/sources_on_m8.toml
 } {{is on M8, not on the top supply layer}}
 
