@@ -9,10 +9,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # MEMORY BIST
 # Synthesis reads this file without a mode, so that both sides of the macro muxes are built for speed.
 if {[info exists bist_select]} {
-    set bist_select_pins [get_pins -of_objects [get_cells {*u_port.bist_sel_q*}] -filter "direction == output"]
     # The select flop in each port steers its five macros to the data path (0) or to BIST (1). It changes
     # only while every macro is idle, so func holds it at 0 and mbist at 1, each timing one side of the muxes.
-    set_case_analysis $bist_select $bist_select_pins
+    # The kit's flops drive QN alone, which carries the select inverted.
+    foreach pin [get_pins -of_objects [get_cells {*u_port.bist_sel_q*}] -filter "direction == output"] {
+        set_case_analysis [expr {[string match *QN [get_full_name $pin]] ? 1 - $bist_select : $bist_select}] $pin
+    }
 }
 
 # DRIVERS AND LOADS
