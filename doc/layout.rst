@@ -123,17 +123,22 @@ otherwise be left with none.
 Power grid
 ----------
 
-=========== ======== ======== ========================================
-Layer       Width    Pitch    Use
-=========== ======== ======== ========================================
-M1, M2      0.018    row      followpins on every row
-M5          0.12     5.4      straps, vias down to M2
-M6          0.288    5.4      straps
-M7          0.544    10.8     straps
-M8          2.0      6.25     straps, VDD and VSS 3.125 um apart
-M9          2.0      6.25     straps under the bump array
-M5 (macro)  0.12     2.16     over each macro, vias onto its M4 stripes
-=========== ======== ======== ========================================
+============= ======== ========= ========================================
+Layer         Width    Pitch     Use
+============= ======== ========= ========================================
+M1, M2        0.018    row       followpins on every row
+M5            0.12     5.4       straps, vias down to M2
+M6            0.288    5.4       straps, one more at the north and south
+                                 edges
+M7            0.544    10.8      straps, one more at the west and east
+                                 edges
+M8            2.0      6.25      straps, VDD and VSS 3.125 um apart
+M9            2.0      6.25      straps under the bump array
+M5 (buffer)   0.12     2.16      over each buffer macro, vias onto its M4
+                                 stripes
+M5 (table)    0.12     1.08      over each table macro
+M5 (channel)  0.12     as needed over rows beside a macro, vias down to M2
+============= ======== ========= ========================================
 
 Widths and pitches are in um. M6 is at the density of M5, twice that of the
 first grid, which dropped 16.6% on VDD at 1.25 times full load once fed from
@@ -150,6 +155,23 @@ that wide metal needs. The macros' VDD and VSS are M4 stripes across their
 whole width, so they are joined by M5 straps of a macro grid and by no M4
 ring, which would short them. The macro grid's halo is half the rows'
 keep-out, so that the core straps still reach the last rail beside a macro.
+
+Three additions followed the first routed layout of this grid (run
+route-4). Rows in a channel beside a macro end in the macro's keep-out, up to
+4.5 um from an M5 strap of their net, and drew their current along the thin
+M2 rail. ``flow/channel_straps.tcl`` finds every rail end that lies more than
+1.75 um from an M5 strap of its net and draws a short M5 strap over the
+channel's rows there, one across the middle of a row piece short enough for it
+to reach both ends, else one at each end. It copies the grid's own via stacks
+down to the rails, with the M3 and M4 fill that the grid draws between stacked
+pads, and adds vias up to the M6 straps. A strap moves in a step at a time
+while another strap is within 0.1 um, and the stage fails if none fits. At
+each core edge one net's outermost M6 and M7 straps lay half a pitch further
+in than the other's, which left the north rows 3.3 um of M5 from VDD and the
+``fab`` table macro 10 um from a VSS strap on M7. That net gets one edge strap
+more, on M6 midway between the two outermost straps and on M7 where its next
+strap would fall, held inside the core. The table macros, which draw twice a
+buffer macro's current for their area, get M5 straps at 1.08 um.
 
 Cut pitches follow the deck rather than the via rules: 0.078 um between M6
 and M7 (V6 spacing) and 0.114 um between M8 and M9. M8 and M9 have no

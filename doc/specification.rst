@@ -696,17 +696,34 @@ tables, 24 mW in all *(estimate)*.
 ============ ===============================================================
 Layer        Use
 ============ ===============================================================
-M1           followpins on every row
-M2, M3       stapling where needed
+M1, M2       followpins on every row
+M3           via landings only
 M4           macro supply stripes only, inside the macros
-M5           straps, and straps over each macro with vias onto its M4 stripes
-M6           straps taking under 10% of the tracks a rail, which the crossbar needs
-M7           straps
-M8, M9       wide straps, M9 under every bump
+M5           straps; straps over each macro with vias onto its M4 stripes,
+             twice as dense over the table macros; short channel straps
+M6           straps taking under 10% of the tracks a rail, which the crossbar
+             needs, and one edge strap at the north and south edges
+M7           straps, and one edge strap at the west and east edges
+M8, M9       2 um straps (the layers' widest), M9 under every bump
 ============ ===============================================================
 
 An M4 ring around a buffer macro would short its M4 supply stripes, so the
-macros are fed from M5 only.
+macros are fed from M5 only. A table macro draws about twice a buffer macro's
+current for its area, so its M5 straps are at 1.08 um instead of 2.16 um.
+
+Rows beside a macro end in its keep-out, and a row in a channel can end up to
+4.5 um from the nearest M5 strap of its net. Its current then runs along the
+0.018 um M2 rail, which was the worst drop of the first rebuilt grid. Where a
+rail end lies more than 1.75 um from such a strap, a short M5 strap of that
+net is drawn over the channel's rows, with via stacks down to the rails and
+vias up to the M6 straps. At 1.75 um a one-sided rail end drops about as much
+as the middle of an open-core rail between straps 5.4 um apart. The straps run
+only the height of the macro row, so the open core keeps its stacks.
+
+At each core edge the two nets' outermost straps on a layer lie half a pitch
+apart. On M6 this left the north rows 3.3 um of M5 from their VDD strap, and on
+M7 the ``fab`` table macro at the east edge 10 um from its VSS strap. The net
+that is further in at an edge therefore gets one more strap there.
 
 Bumps are one array at a 50 um pitch, VDD and VSS alternating in a
 checkerboard, starting 25 um from the die's lower-left corner. On the die of
@@ -719,12 +736,13 @@ configuration lists 80 feed points a rail along them. The first grid, fed at
 one point a bump on a 1.6 um strap, dropped 16.6% on VDD at 1.25 times full
 load with the SRAM estimates (design review, row 22).
 
-Sign-off takes each SRAM's power as its Liberty power plus the estimate, about
-8.3 mW for a buffer macro against the requirements' 1.1 mW, so its drop check
-sees about 262 mW where the requirements count about 99 mW at full load. Its
-figures are therefore well above those of the own IR map, which uses the
-estimate alone. Both are given in Cantan-PFU power, IR drop and clock gating
-(Static IR drop).
+Sign-off takes each SRAM's power from its Liberty view, about 8.3 mW for a
+buffer macro and 4.2 mW for a table macro at full load, against the
+requirements' 1.1 and 0.4 mW. Its drop check therefore sees about 262 mW where
+the requirements count about 98 mW at full load, and it cannot take the
+estimate as a macro's whole power. The own IR map, which uses the estimates,
+stands in for the requirement. Both figures are given in Cantan-PFU power, IR
+drop and clock gating (Static IR drop).
 
 Floorplan
 ---------

@@ -28,6 +28,7 @@ flow_script_13_final    := flow/final.tcl
 
 flow_inputs_1_floorplan := $(FLOW_NETLIST)
 flow_inputs_2_pins      := flow/pfu.pins
+flow_inputs_5_grid      := flow/channel_straps.tcl
 flow_inputs_6_scan      := flow/scan_common.tcl
 flow_inputs_7_place     := $(FLOW_CONSTRAINTS) flow/scan_stitch.tcl flow/scan_common.tcl
 flow_inputs_8_detail    := $(FLOW_CONSTRAINTS)
@@ -61,7 +62,7 @@ flow-route: $(FLOW_RESULTS)/11_route.odb
 flow-eco: $(FLOW_RESULTS)/12_eco.odb
 flow-final: $(FLOW_RESULTS)/13_final.odb
 flow-gds: $(FLOW_RESULTS)/pfu.gds
-flow-picture: $(FLOW_RESULTS)/pfu_placed.png $(FLOW_RESULTS)/pfu_routed.png
+flow-picture: $(FLOW_RESULTS)/pfu_placed.png $(FLOW_RESULTS)/pfu_routed.png $(FLOW_RESULTS)/pfu_floorplan.png
 flow-sources: $(FLOW_RESULTS)/power_sources.toml
 
 # STAGE INPUTS
@@ -99,6 +100,19 @@ $(FLOW_RESULTS)/pfu_routed.png: $(FLOW_RESULTS)/pfu_final.def flow/picture.tcl f
 	@QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_PICTURE_DEF=$(FLOW_RESULTS)/pfu_final.def \
 	    FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=640 FLOW_PICTURE_HIDDEN="M1 V1 M8 V8 M9" \
 	    $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/picture_routed.log flow/picture.tcl > /dev/null
+
+# The floorplan picture needs the GUI's highlights, so it runs with -gui. It is
+# drawn from the DEF written beside the final database.
+$(FLOW_RESULTS)/pfu_floorplan.png: $(FLOW_RESULTS)/13_final.odb $(FLOW_RESULTS)/pfu_final.def \
+                                   flow/floorplan_picture.tcl flow/settings.tcl
+	@echo "flow: floorplan picture"
+	@rm -f $@
+	@QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_PICTURE_DEF=$(FLOW_RESULTS)/pfu_final.def \
+	    FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=800 \
+	    $(OPENROAD) -gui -no_init -exit -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/picture_floorplan.log \
+	    flow/floorplan_picture.tcl > /dev/null 2>&1 || { tail -n 20 $(FLOW_RESULTS)/picture_floorplan.log; exit 1; }
+	@test -s $@
+	@grep "^picture:" $(FLOW_RESULTS)/picture_floorplan.log
 
 # FINAL DEF
 $(FLOW_RESULTS)/pfu_final.def $(FLOW_RESULTS)/pfu.spef: $(FLOW_RESULTS)/13_final.odb

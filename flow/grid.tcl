@@ -29,6 +29,41 @@ dict for {layer strap} $straps {
     add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -starts_with POWER
 }
 
+# EDGE STRAPS
+# At each core edge one net's outermost strap lies half a pitch further in
+# than the other's. On M6 that left the north rows 3.3 um of thin M5 from a
+# VDD strap, and on M7 the fab table macro at the east edge 10 um from a VSS
+# strap. The net that is further in gets one more strap at that edge: on M6
+# midway between the two nets' outermost straps, on M7 where its next strap
+# would fall, held inside the core. The pairs start with VDD at the south and
+# west edges, so VSS is the one further in there.
+foreach {layer placement} {M6 between M7 beyond} {
+    set strap [dict get $straps $layer]
+    set width [dict get $strap width]
+    set pitch [dict get $strap pitch]
+    set first [dict get $strap offset]
+    set vertical [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL"}]
+    set room [expr {[microns [expr {$vertical ? [$core dx] : [$core dy]}]] - $width}]
+    set last_power [expr {$first + floor(($room - $first) / $pitch) * $pitch}]
+    set last_ground [expr {$first + $pitch / 2 + floor(($room - $first - $pitch / 2) / $pitch) * $pitch}]
+    if {$last_power < $last_ground} {
+        lassign [list VDD $last_power $last_ground] far_net inner outer
+    } else {
+        lassign [list VSS $last_ground $last_power] far_net inner outer
+    }
+    if {$placement eq "between"} {
+        set far [expr {($inner + $outer) / 2}]
+        set near [expr {$first + $pitch / 4}]
+    } else {
+        set far [expr {min($inner + $pitch, $room)}]
+        set near [expr {max($first - $pitch / 2, $width / 2)}]
+    }
+    foreach net [list $far_net VSS] offset [list $far $near] {
+        add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset \
+            -number_of_straps 1 -nets $net
+    }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 set upper {M5 M6 M7 M8 M9}
@@ -44,15 +79,21 @@ foreach lower [lrange $upper 0 end-1] higher [lrange $upper 1 end] {
 # M5 straps over each macro land on its M4 supply stripes. No M4 ring is
 # drawn there, since it would short those stripes. The grid's halo is half
 # the rows' keep-out, so the core straps still reach the last rail beside
-# the macro.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $buffer_macro $table_macro] \
-    -halo [lrepeat 4 [expr {$macro_halo / 2}]] -grid_over_boundary
-add_pdn_stripe -grid macros -layer [dict get $macro_strap layer] -width [dict get $macro_strap width] \
-    -pitch [dict get $macro_strap pitch] -offset [dict get $macro_strap offset]
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# the macro. A table macro draws about twice a buffer macro's current for
+# its area, so its straps are twice as dense.
+foreach {name master strap} [list buffers $buffer_macro $macro_strap tables $table_macro $table_strap] {
+    define_pdn_grid -name $name -voltage_domains CORE -macro -cells $master \
+        -halo [lrepeat 4 [expr {$macro_halo / 2}]] -grid_over_boundary
+    add_pdn_stripe -grid $name -layer [dict get $strap layer] -width [dict get $strap width] \
+        -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+    add_pdn_connect -grid $name -layers {M4 M5}
+    add_pdn_connect -grid $name -layers {M5 M6}
+}
 
 pdngen
+
+# CHANNEL STRAPS
+source flow/channel_straps.tcl
 foreach net {VDD VSS} { check_power_grid -net $net }
 
 save_stage 5_grid

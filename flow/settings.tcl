@@ -55,11 +55,14 @@ set straps {
     M9 {width 2.0   pitch 6.25 offset bump}
 }
 set macro_strap {layer M5 width 0.12 pitch 2.16 offset 0.54}
+set table_strap {layer M5 width 0.12 pitch 1.08 offset 0.27}
 set cut_pitch {M6 0.078 M8 0.114}        ;# lower layer of the pair, and the pitch of its cuts
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set bump_pitch 50.0
 set bump_offset 25.0
 set bump_pad 16.0                        ;# side of a bump's pad on M9
+set channel_strap_reach 1.75             ;# rail end beside a macro to the nearest M5 strap of its net
+set channel_strap_step 0.216             ;# between channel straps at one row end
 
 # SCAN
 set scan_chains 16
