@@ -73,6 +73,7 @@ puts [format "ir: M7 to M9 at %.3f ohm a square" [[$tech findLayer M7] getResist
 set scene [sta::cmd_scene]
 set cell_w 0.0
 set macro_w 0.0
+set macro_powers {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || $macro_liberty} continue
@@ -90,12 +91,19 @@ foreach cell [get_cells *] {
     }
     if {[[$inst getMaster] isBlock]} {
         set macro_w [expr {$macro_w + $power}]
+        dict lappend macro_powers [[$inst getMaster] getName] $power
     } else {
         set cell_w [expr {$cell_w + $power}]
     }
 }
 if {!($cell_w > 0)} { fail "no cell power from the activity" }
 if {!($macro_w > 0)} { fail "no macro power" }
+if {$macro_liberty} {
+    dict for {master powers} $macro_powers {
+        puts [format "ir: %d %s from %.3f to %.3f mW" [llength $powers] $master \
+            [expr {1e3 * [tcl::mathfunc::min {*}$powers]}] [expr {1e3 * [tcl::mathfunc::max {*}$powers]}]]
+    }
+}
 puts [format "ir: full load is %.3f mW of cells and %.3f mW of macros (%s), analysed at %.2f times, %.3f mW" \
     [expr {1e3 * $cell_w}] [expr {1e3 * $macro_w}] [expr {$macro_liberty ? "Liberty" : "estimate"}] \
     $scale [expr {1e3 * $scale * ($cell_w + $macro_w)}]]
