@@ -235,6 +235,10 @@ module pfu_tb;
   // Routing used by the tests
   int route_map [PORTS][CLASSES][PORTS];
 
+  // Fixed beat contents in place of random data, header fields and tag aside
+  bit pattern_on = 1'b0;
+  logic [255:0] pattern_word;
+
   // Cycle bookkeeping
   bit prev_rst_low = 1'b0;
   bit released_once = 1'b0;            // outputs are judged only after the first reset has acted
@@ -295,7 +299,7 @@ module pfu_tb;
     pfu_beat_t beat;
     logic [255:0] header;
     plan = new();
-    header = rng.word();
+    header = pattern_on ? pattern_word : rng.word();
     if (cls == 2) header[13:8] = 6'(agent);
     else header[5:0] = 6'(agent);
     header[17:16] = 2'(field >= 0 ? field : length);
@@ -306,7 +310,7 @@ module pfu_tb;
       beat.sop = (b == 0);
       beat.eop = (b == length - 1);
       beat.cls = 2'(cls);
-      beat.data = (b == 0) ? header : rng.word();
+      beat.data = (b == 0) ? header : pattern_on ? pattern_word : rng.word();
       plan.beats.push_back(beat);
     end
     return plan;
@@ -539,6 +543,7 @@ module pfu_tb;
   int trace_port = -1;
   bit accept_seen = 1'b0;
   longint accept_seen_cycle = 0;
+  int accept_seen_edges = 0;
 
   always @(posedge axi_clk) begin : axi_monitor
     if (trace_axi)
@@ -560,7 +565,9 @@ module pfu_tb;
     end else begin
       axi_prev_low = 1'b0;
       if (axi_high_edges < 1000) axi_high_edges++;
-      if (axi_high_edges <= SYNC_EDGES &&
+      // Ready rises at the first edge after the synchronizer releases, or after
+      // the pin in test_mode, and the handshake is seen one edge later.
+      if (axi_high_edges <= (test_mode ? 0 : SYNC_EDGES) + 1 &&
           (awvalid_s && awready_s === 1'b1 || wvalid_s && wready_s === 1'b1 || arvalid_s && arready_s === 1'b1))
         fail($sformatf("transfer accepted at axi_clk edge %0d after the AXI reset ends, before its synchronizer releases",
                        axi_high_edges));
@@ -579,6 +586,7 @@ module pfu_tb;
       if (!accept_seen && (awvalid_s && awready_s === 1'b1 || arvalid_s && arready_s === 1'b1)) begin
         accept_seen = 1'b1;
         accept_seen_cycle = now();
+        accept_seen_edges = axi_high_edges;
       end
       if (awvalid_s && awready_s === 1'b1) aw_count++;
       if (wvalid_s && wready_s === 1'b1) w_count++;
@@ -1314,6 +1322,75 @@ module pfu_tb;
     drain(1000);
   endtask
 
+  // POOL ENTRIES
+  // A three-beat and a one-beat message of the parked class wait in an
+  // egress pool without link credits, in entries 0 to 3, while a one-beat
+  // stream of another class passes straight through. When the parked class
+  // gets its credits it must leave within POOL_RELEASE_LIMIT cycles although
+  // the stream goes on. With four entries held, the pool credits let the
+  // stream through in three cycles of every five, so the credits are given
+  // at each of the five offsets from a gap in turn. At one of them a stream
+  // beat arrives as the parked class starts and waits in entry 4, which is
+  // the highest entry that holds a beat without a link controller fault.
+  localparam int POOL_RELEASE_LIMIT = 16;
+
+  task automatic pool_entries(int egress, int parked, int stream, logic [255:0] pattern);
+    int holder;
+    int source;
+    int count;
+    pfu_plan first;
+    pfu_plan second;
+    bit accepted;
+    holder = (egress + 1) % PORTS;
+    source = (egress + 2) % PORTS;
+    link_return[egress][parked] = 0;
+    split_beats(holder, parked, egress, model.link_avail[egress][parked]);
+    drain(1000);
+
+    pattern_on = 1'b1;
+    pattern_word = pattern;
+    auto_classes[source] = 3'(1 << stream);
+    auto_length_max[source] = 1;
+    auto_to(source, egress);
+    for (int offset = 0; offset < 5; offset++) begin
+      first = new_message(holder, parked, 3, egress);
+      second = new_message(holder, parked, 1, egress);
+      queue_plan(holder, first);
+      queue_plan(holder, second);
+      wait_accepted(second.beats[0].data[255:224], "message parked in a pool", accepted);
+      wait_cycles(24);
+      if (!model.pending.exists(first.beats[0].data[255:224]) || !model.pending.exists(second.beats[0].data[255:224]))
+        fail($sformatf("%s_tx sent class %0d without link credits", port_name(egress), parked));
+
+      auto_on[source] = 1;
+      wait_cycles(30);
+      count = 0;
+      while (tx_valid_s[egress] !== 1'b1 && count < 20) begin
+        wait_cycles(1);
+        count++;
+      end
+      while (tx_valid_s[egress] === 1'b1 && count < 20) begin
+        wait_cycles(1);
+        count++;
+      end
+      wait_cycles(offset);
+      link_extra[egress][parked] = 4;
+      wait_delivered(second.beats[0].data[255:224], POOL_RELEASE_LIMIT,
+                     $sformatf("class %0d leaving the %s pool beside a class %0d stream", parked,
+                               port_name(egress), stream));
+      wait_cycles(20);
+      stop_traffic();
+      drain(1000);
+    end
+
+    pattern_on = 1'b0;
+    auto_length_max[source] = 3;
+    auto_classes[source] = 3'b111;
+    for (int c = 0; c < CLASSES; c++) auto_dest[source][c] = -1;
+    link_return[egress][parked] = 1;
+    drain(1000);
+  endtask
+
   // SINGLE-BEAT MESSAGES AT LINE RATE
   task automatic test_single();
     localparam int WARMUP = 200;
@@ -1372,6 +1449,14 @@ module pfu_tb;
     drain(1000);
 
     for (int p = 0; p < PORTS; p++) class_turns(p, (p + 3) % PORTS);
+
+    // Zeros, ones and alternate bits through the pool of every egress
+    set_watchdog(40000);
+    for (int e = 0; e < PORTS; e++) begin
+      pool_entries(e, 2, 0, '0);
+      pool_entries(e, 1, 0, '1);
+      pool_entries(e, 2, 1, {128{2'b01}});
+    end
     final_checks();
   endtask
 
@@ -2228,7 +2313,31 @@ module pfu_tb;
     end
   endtask
 
+  // AXI reset alone with a read raised at the first axi_clk edge after the
+  // release, as early as AXI allows. Gives the axi_clk edge of its handshake.
+  task automatic axi_release_edges(bit bypass, output int edges);
+    axi_result_t result;
+    test_mode = bypass;
+    wait_cycles(4);
+    accept_seen = 1'b0;
+    axi_skew = 0;
+    axi_ready_fixed = 0;
+    fork
+      assert_resets(0, 1, 0);
+      begin
+        wait (axi_rst_n === 1'b0);
+        reg_read_full(REG_ID, result);
+      end
+    join
+    axi_skew = 1;
+    edges = accept_seen ? accept_seen_edges : 0;
+    if (!result.done) fail($sformatf("read after the AXI reset with test_mode %b got no response", bypass));
+    test_mode = 1'b0;
+    wait_cycles(4);
+  endtask
+
   task automatic test_resets();
+    int release_edges [2];
     axi_result_t result;
     int duration;
     pfu_plan plan;
@@ -2264,6 +2373,15 @@ module pfu_tb;
       reset_during_transfer(1, offset, 4);
       wait_cycles(rng.range(30, 90));
     end
+
+    // test_mode bypasses the AXI reset synchronizer, so the same read is
+    // taken earlier than in functional mode.
+    for (int bypass = 0; bypass < 2; bypass++) axi_release_edges(bypass, release_edges[bypass]);
+    $display("read after the AXI reset taken at axi_clk edge %0d, %0d with test_mode", release_edges[0],
+             release_edges[1]);
+    if (release_edges[1] >= release_edges[0])
+      fail($sformatf("test_mode does not bypass the AXI reset synchronizer: read taken at edge %0d, %0d without it",
+                     release_edges[1], release_edges[0]));
 
     // Link credits after a core reset are counted from the eighth edge.
     link_noise = 1'b0;
