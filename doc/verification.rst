@@ -79,7 +79,7 @@ Plusargs                       Cycles  What it does
 ``+test=mbist_fault``          6,131   The same BIST with one stuck bit from the SRAM
   ``+sram_stuck=...``                  model's plusargs; BIST_FAIL must name exactly the
                                        macros the suffix matches, in both BIST runs.
-``+test=resets``               17,681  Core reset, AXI reset and both (in either order),
+``+test=resets``               17,733  Core reset, AXI reset and both (in either order),
                                        each at its minimum length, asserted at every
                                        ``clk`` cycle of an AXI transfer (table write,
                                        table read, ID read, enable write), with random
@@ -87,8 +87,10 @@ Plusargs                       Cycles  What it does
                                        where the unit must not count them. The AXI reset
                                        alone is also swept over a partition write that
                                        gets SLVERR. An access in the first cycle after
-                                       the resets end. Then link credits counted from the
-                                       8th edge.
+                                       the resets end. A read raised at the first
+                                       ``axi_clk`` edge after an AXI reset alone, with
+                                       ``test_mode`` at 0 and at 1. Then link credits
+                                       counted from the 8th edge.
 ``+test=config``               17,827  Partition windows on every port in two class
                                        orders (random sizes, windows written touching a
                                        neighbour, one beat into it, past the end of the
@@ -121,11 +123,13 @@ Plusargs                       Cycles  What it does
                                        link credit every 16 cycles (from two sources each);
                                        and at every egress and class, that class trickled
                                        while the other two carry traffic.
-``+test=single``               10,155  One-beat messages of one class at line rate between
+``+test=single``               26,929  One-beat messages of one class at line rate between
                                        three pairs of ports (one of them a port to itself),
                                        each at least 99.5%. A backlog of one-beat messages
                                        that leaves at line rate once link credits return,
-                                       and the class turns of every ingress.
+                                       the class turns of every ingress, and beats of all
+                                       zeros, all ones and alternate bits held in the pool
+                                       of every egress beside a one-beat stream.
 ``+test=random``               7,881   Every ingress to every egress one message at a time
                                        (pin to pin), then independent random destinations
                                        with uneven link latencies and register traffic.
@@ -154,6 +158,14 @@ Run and check                 Rule
                               2 and 0 for an egress without link credits. When both classes get
                               link credits in the same cycle, its first four credit returns are
                               classes 2, 0, 2, 0.
+``single``: pool entries      At every egress a 3-beat and a 1-beat message wait in the pool
+                              without link credits while a one-beat stream of another class runs.
+                              Given 4 link credits, they are delivered within 16 cycles although
+                              the stream goes on. This is repeated with the credits at each of the
+                              five offsets from a gap in the stream, so that at one of them a
+                              stream beat waits in pool entry 4.
+``resets``: AXI release       A read raised at the first ``axi_clk`` edge after an AXI reset alone
+                              is taken at a later edge without ``test_mode`` than with it.
 ``starve``: long message      A 3-beat message is delivered within 256 cycles of its last beat.
 ``starve``: trickled class    While one class gets a link credit every 16 cycles at an egress,
                               the other two carry at least 50% of its line rate.
@@ -194,8 +206,9 @@ Resets                              ``P_rx_crd`` and ``P_tx_valid`` low from the
                                     of a core reset; AXI ready and valid low from the first
                                     edge of an AXI reset; no transfer accepted while the core
                                     reset is seen; a transfer accepted within 8 ``axi_clk``
-                                    cycles of the reset ending, and none at the first two
-                                    ``axi_clk`` edges after the AXI reset ends.
+                                    cycles of the reset ending, and none at the first three
+                                    ``axi_clk`` edges after the AXI reset ends (the first
+                                    one with ``test_mode``).
 AXI protocol                        No response without an accepted request, and a response
                                     held unchanged until it is taken.
 Known outputs                       After reset, ``P_rx_crd``, ``P_tx_valid``, the AXI ready
@@ -244,8 +257,11 @@ written as the sentence we propose for Cantan-PFU interface.
 * Round robin among the classes of an ingress goes on from the class granted
   last, also across cycles without a grant.
 * The AXI reset is released through a synchronizer of at least two stages,
-  so no transfer is accepted at the first two ``axi_clk`` edges after
-  ``axi_rst_n`` rises.
+  so ready rises at the third ``axi_clk`` edge after ``axi_rst_n`` rises at the
+  earliest and no transfer is accepted before the fourth. ``test_mode``
+  bypasses the synchronizer, so ready may rise at the first edge.
+* A message in an egress pool whose class has its link credits leaves within
+  16 cycles, also while another class streams through that egress.
 * A class that gets a link credit every 16 cycles at an egress leaves the
   other two classes at least half of that egress's line rate.
 * BIST takes at least a few hundred cycles, so accesses made just after an
@@ -260,7 +276,9 @@ Status
 With the RTL as it stands, all eleven runs pass in Verilator and in the team's
 simulator. The runs that gained checks for mutants (``idle``, ``mbist``,
 ``resets``, ``config``, ``errors``, ``starve`` and ``single``) also pass with
-seeds 2 to 5.
+seeds 2 to 5. The pool-entry and AXI-release checks in ``single`` and
+``resets`` were run in Verilator only, with seeds 1 to 5, and each still
+catches its mutants with seeds 2 and 3.
 
 Each main checker was seen to fail on a bad input: a port-level wrapper around
 the RTL (outside the repository) delayed ``l1_rx_crd`` by 3 cycles (credit
@@ -280,8 +298,7 @@ of the RTL, each module once. The bar is 90% of each.
 Item        Covered       Figure   Not reached
 =========== ============= ======== ====================================================
 Lines       1,025 of 1030 99.5%    pfu_allocator.sv 286 to 288, pfu_csr.sv 263 and 264
-Branches    426 of 429    99.3%    pfu_allocator.sv 286, pfu_csr.sv 263,
-                                   pfu_reset_sync.sv 22
+Branches    427 of 429    99.5%    pfu_allocator.sv 286, pfu_csr.sv 263
 =========== ============= ======== ====================================================
 
 What is not reached cannot be reached from the pins:
@@ -293,14 +310,13 @@ What is not reached cannot be reached from the pins:
   grant and a full queue that count is still two.
 * The ``default`` arm of the control state machine in ``pfu_csr``, which only
   an unused state code reaches.
-* The ``test_mode`` arm of the reset synchronizers. ``test_mode`` is 0 in
-  functional use and is exercised by the scan simulation.
 
 The runs reach every other line and branch, so no run was added for coverage.
 The stimulus added to existing runs is in ``errors`` (a good message right
 after a dropped one of its class, which reuses the dropped message's slots),
-``resets`` (a partition write cut off by the AXI reset) and ``single`` (a
-backlog of one-beat messages).
+``resets`` (a partition write cut off by the AXI reset, and an AXI reset
+with ``test_mode`` at 1, which reaches the bypass arm of the reset
+synchronizers) and ``single`` (a backlog of one-beat messages).
 
 Mutants
 -------
@@ -309,12 +325,17 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic, and a mutant is caught when a run fails or hangs. The bars are
 26 of 30 and 14 of 20.
 
-=========== ============ ============
-Draw        Caught       Bar
-=========== ============ ============
-All         28 of 30     26 of 30
-Control     16 of 20     14 of 20
-=========== ============ ============
+=========== ============ ============ ============
+Draw        Caught       Before the   Bar
+                         last checks
+=========== ============ ============ ============
+All         29 of 30     28 of 30     26 of 30
+Control     19 of 20     16 of 20     14 of 20
+=========== ============ ============ ============
+
+The two that survive are 11, which our own proof shows equal (see Mutant
+proofs) while the sign-off proof does not finish on the whole design, and
+100, which changes only a latency that the interface leaves open.
 
 Survivors of earlier draws got a check from the interface where one exists:
 
@@ -339,24 +360,80 @@ Table access re-issued after its SLVERR         ``config``: table writes whose w
                                                 entries read back
 =============================================== =====================================================
 
-These survivors have no check, for the reasons given:
+The draw before the last checks left six survivors. Four now fail a run,
+one is proved equal, and one is neither (pool entries are numbered from 0):
 
 =============================================== =====================================================
-Survivor                                        Reason
+Survivor (draw number)                          Outcome
 =============================================== =====================================================
-Core hold-off chain not cleared by the          The chain fills with zeros from the reset pipeline
-synchronizer output (``pfu``)                   within 5 edges, and a legal core reset lasts 16.
-Ingress slice-gate enable stuck on              Power only. The gated flops hold their values
-(``pfu_port``)                                  either way.
-Egress class pointer at ``fab`` updated in the  The interface leaves the order between classes at
-wrong cycle (``pfu_egress``)                    an egress free.
-AXI reset synchronizer bypassed                 With a master that raises ``valid`` only after the
-(``pfu_reset_sync``)                            reset ends, the first transfer is accepted at the
-                                                third ``axi_clk`` edge either way. The check of the
-                                                first two edges stays in.
-Pool entry not chosen, or pool data bit stuck,  No run writes a pool entry above the fourth; see
-for a high pool entry (``pfu_egress``)          Not covered.
+Pool data bit 90 stuck at 1 when ``fab`` sends  Caught by ``single``, pool entries: a header of zeros
+from pool entry 4 (3, ``pfu_egress``)           waits in entry 4.
+Pool entry 4 never chosen at ``l2`` (109,       Caught by ``single``, pool entries: the stream beat
+``pfu_egress``)                                 that should wait in entry 4 is lost.
+Egress class pointer at ``fab`` updated only    Caught by ``single``, pool entries: the stream's lower
+inside a message (101, ``pfu_egress``)          class always wins, and the parked class is not
+                                                delivered within 16 cycles.
+AXI reset synchronizer bypass inverted          Caught by ``resets``: without ``test_mode`` a transfer
+(108, ``pfu_reset_sync``)                       is taken at the third ``axi_clk`` edge after the AXI
+                                                reset, and with it the read is taken later than
+                                                without it.
+Core hold-off chain not cleared by the          Proved equal for every ``rst_n`` pulse of at least
+synchronizer output (11, ``pfu``)               6 ``clk`` edges (below). The chain fills with zeros
+                                                from the reset pipeline, and a legal core reset
+                                                lasts 16.
+Ingress slice-gate enable stuck on at ``l1``    Not caught, and not equal. With the gate always open,
+(100, ``pfu_port``)                             a table request to an idle port is taken one ``clk``
+                                                cycle earlier, so its AXI response can come one
+                                                ``axi_clk`` cycle earlier. The interface gives no
+                                                latency for a table access, so no check from it can
+                                                tell the two apart. This is the only effect we found
+                                                in the RTL.
 =============================================== =====================================================
+
+tests/cases/mutant_survivors.patch adds the six mutants to a copy of rtl/
+behind plusargs named after their draw numbers (``+m3``, ``+m11``,
+``+m100``, ``+m101``, ``+m108``, ``+m109``). On that copy, outside the
+repository, ``single`` and ``resets`` pass without a plusarg, ``single`` fails
+with ``+m3``, ``+m101`` and ``+m109``, and ``resets`` fails with ``+m108``.
+``+m11`` and ``+m100`` pass ``single`` and ``resets``, and ``+m100`` also
+passes ``config``, which it takes in 17,907 cycles instead of 17,827 (the
+earlier table answers). The failing runs stop at these errors:
+
+=========== ==========================================================================================
+Plusarg     First error
+=========== ==========================================================================================
+``+m3``     fab_tx: message tag 10190 beat 0 data 000027ce...0400...10008, sent 000027ce...0000...10008
+``+m101``   class 2 leaving the fab pool beside a class 0 stream: tag 10171 not delivered in 16 cycles
+``+m108``   transfer accepted at axi_clk edge 3 after the AXI reset ends, before its synchronizer releases
+``+m109``   order: tag 7970 overtook tag 7969 (fab to l2 class 0)
+=========== ==========================================================================================
+
+The ``+m109`` line is from a run with ``+verilator+noassert``, as the sign-off
+mutants run without the RTL's assertions. With them on, the pool assertion
+of ``pfu_egress`` fails first.
+
+Mutant proofs
+~~~~~~~~~~~~~
+
+tb/formal/mutant_proof.sh edits a copy of rtl/pfu.sv with a sed script, cuts
+every submodule of both copies and proves with SBY (``abc pdr``) that the two
+drive every output and every input of the cut submodules alike. Inputs and the
+outputs of the cut submodules are free and shared. The rules are in
+tb/formal/reset_proof.sv: both resets low at the start, ``test_mode`` held,
+``clk`` toggling every step, and every ``rst_n`` pulse at least
+``RESET_EDGES`` rising ``clk`` edges long (16 unless set). Outputs are
+compared from the end of the first reset on.
+
+================================================== =========== ===========================
+Edit                                               Rule        Result
+================================================== =========== ===========================
+tb/formal/release_q.sed (survivor 11)              16 edges    PASS, about 10 s
+tb/formal/release_q.sed                            6 edges     PASS
+tb/formal/release_q.sed                            5 edges     FAIL, so the mutant shows
+                                                               only under a short reset
+tests/cases/release_q_early.sed (``run`` one edge  16 edges    FAIL, the bad input
+early)
+================================================== =========== ===========================
 
 Four-state reset check
 ----------------------
@@ -435,10 +512,15 @@ Not covered
 * Error cases that combine two faults in one message, whose bits the
   interface does not order.
 * Clock periods other than the one given by ``+period_ns``.
-* Egress pool entries above the fourth. No run holds more than four beats in
-  a pool at once: beats wait there mainly when their class lacks link
-  credits, which the grant rule limits to four entries, and otherwise leave as
-  they arrive. The fifth to seventh entries are never written.
+* Egress pool entries 5 and 6. A beat is written into the lowest free entry,
+  and at most four entries are full when one is written: beats without link
+  credits are limited to four by the grant rule, and a beat with its credits
+  leaves as the next one arrives. Entry 4 is written when a beat arrives in
+  the cycle in which four held beats start to leave, which ``single``
+  brings about. Entries 5 and 6 can fill only after a link controller fault:
+  a credit above 127 that comes while beats are in flight is counted by the
+  allocator and dropped by the egress, so the allocator grants beats that
+  must wait.
 
 Running
 -------
