@@ -9,8 +9,10 @@ failing case. Each finding was then fixed in the plan, which is now Cantan-PFU
 design specification, or kept with the reason why no fix exists.
 
 Rows 1 to 13 come from the first review and rows 14 to 19 from a second
-review of the revised plan. Rows 20 to 22 are changes that we made to the
-architecture afterwards, which went through the same review. Bench runs are
+review of the revised plan. Rows 20 to 22 and 27 are changes that we made to
+the architecture afterwards, which went through the same review, and rows 23
+to 26 and 28 are faults in the plan or its limits found later by runs and
+checks. Bench runs are
 named as in Cantan-PFU design specification, Verification, and the Murphi
 models run with ``make model``.
 
@@ -261,3 +263,85 @@ models run with ``make model``.
        against the points that the flow writes (Power grid and IR drop).
      - ``make ir-map`` on the final layout, sign-off ``ir``, and
        ``flow-sources-check`` in CI
+   * - 23
+     - Sign-off added the SRAM estimate of the limits (1.1 mW a buffer macro,
+       0.4 mW a table macro) to each macro's Liberty power, which already
+       gives about 8.3 and 4.2 mW at full load, so the SRAMs were counted
+       twice and the estimate could never stand as a macro's whole power.
+     - serious
+     - The limits carry no macro power now, and sign-off's drop is taken at
+       the Liberty's SRAM power alone (187 of 261.5 mW). The requirement is
+       judged by the own IR map at the estimates, and sign-off's drop rows
+       stay open as a fault of the command (Power grid and IR drop).
+     - sign-off ``ir``, ``make ir-map``
+   * - 24
+     - The plan sized the block at about 80,000 cells at 7 pool entries and
+       53,000 at 3, which put one entry at about 1,350 cells. Trial synthesis
+       gave 56,872 and 46,836 cells, about 500 cells an entry, so no allowed
+       pool size comes near the estimate.
+     - minor
+     - The planned size is corrected at trial synthesis to about 57,000 cells
+       at 7 entries, with no logic added or removed, and the cell bar is twice
+       that, 114,000 (Egress pool sizing).
+     - runs synth-p7 and synth-p3, sign-off ``size``
+   * - 25
+     - The own IR map stands in for sign-off at the requirements' load, so a
+       fault in the map would pass the requirement unseen. On the route-4
+       layout, at sign-off's own load (the macros' Liberty power, 1.0 times,
+       the same sheet and cut resistances), the map read 4.84% on VDD and
+       6.93% on VSS where sign-off read 5.27% and 7.37%, at the same pin.
+     - minor
+     - The map's load was 259.2 mW against sign-off's 261.5 mW, and its
+       activity comes from the gate-level ``workload`` window at the typical
+       corner rather than from sign-off's own run. The difference of 6 to 8%
+       of the figure is of the size of the per-macro power difference at the
+       worst pin, and the map reads lower, so it is not conservative by that
+       much. The requirement's margin (the map must read 2.7% or less against
+       3%) covers it (Cantan-PFU power, IR drop and clock gating, Static IR
+       drop).
+     - ``make ir-map IR_MACRO_MW=liberty IR_SCALE=1.0`` against sign-off
+       ``ir`` on the same layout
+   * - 26
+     - The plan counts about 75 flops outside the clock gates (rx valid,
+       link-credit capture, slice-gate enables, reset pipelines), but the
+       netlist has 510: 295 in the allocator, 79 in the csr, 32 in the AXI
+       slave and 19 in BIST have no gate of their own. At full gating share
+       (97.2%) the limit of 95% is still met, but these flops clock in every
+       cycle of the idle and partial runs.
+     - minor
+     - See the partial-load attempts (runs/partial_load_attempts.rst), which
+       gate the allocator and the crossbar behind a clock gate that opens with
+       any slice gate; the specification gives the count as measured.
+     - ``make gating-share``, ``make power-breakdown``
+   * - 27
+     - Rows in the channels beside a macro ended up to 4.5 um from an M5
+       strap of their net and read the worst drop of the rebuilt grid; the
+       north rows hung 3.3 um below their last VDD strap on M6; the ``fab``
+       table macro at the east edge lay 5 um from the last VSS strap on M7.
+     - serious
+     - Short M5 channel straps where a rail end beside a macro lies beyond
+       1.75 um of a strap of its net, one more M6 and M7 strap at each core
+       edge for the net that lies half a pitch further in, and M5 at 1.08 um
+       over the table macros (Power grid and IR drop). The review of this
+       change found four minor faults, open in route-5: core-edge rail ends
+       are not treated like those beside a macro (166 VSS ends at the east
+       edge lie 4.83 um from a strap), the M7 edge straps lie on the tracks of
+       seven north M7 pins, 13 VSS channel straps that end inside an M6 VSS
+       strap lose one or two of their four vias to it, and a middle strap can
+       be moved past the reach without a message. The fixes are to treat
+       core-edge ends as channel ends with the strap kept off the pin band, to
+       give the pin placement the edge straps' positions, to extend a strap
+       end over an M6 strap of its net, and to fail on a strap beyond the
+       reach or without an M6 via.
+     - runs/grid_strengthening.rst, ``make ir-map``, sign-off ``grid`` and
+       ``ir``
+   * - 28
+     - The functional mode held each port's BIST select flop at 0 by case
+       analysis on its output pin, but the kit's flops drive only QN, which
+       carries the select inverted. So ``func`` timed the BIST side of the
+       macro muxes and ``mbist`` the data path. Both sides met timing in one
+       mode or the other, so no path was left untimed.
+     - minor
+     - The case value follows the pin: inverted on QN (Modes).
+     - sign-off ``corners`` and ``slack`` in each mode; the hand-off views'
+       SDC check

@@ -159,12 +159,12 @@ keep-out, so that the core straps still reach the last rail beside a macro.
 Three additions followed the first routed layout of this grid (run
 route-4). Rows in a channel beside a macro end in the macro's keep-out, up to
 4.5 um from an M5 strap of their net, and drew their current along the thin
-M2 rail. ``flow/channel_straps.tcl`` finds every rail end that lies more than
-1.75 um from an M5 strap of its net and draws a short M5 strap over the
+M2 rail. ``flow/channel_straps.tcl`` finds every rail end beside a macro that
+lies more than 1.75 um from an M5 strap of its net and draws a short M5 strap over the
 channel's rows there, one across the middle of a row piece short enough for it
 to reach both ends, else one at each end. It copies the grid's own via stacks
-down to the rails, with the M3 and M4 fill that the grid draws between stacked
-pads, and adds vias up to the M6 straps. A strap moves in a step at a time
+down to the rails, with the M3 fill that the grid draws where two stacked
+pads cross, and adds vias up to the M6 straps it spans. A strap moves in a step at a time
 while another strap is within 0.1 um, and the stage fails if none fits. At
 each core edge one net's outermost M6 and M7 straps lay half a pitch further
 in than the other's, which left the north rows 3.3 um of M5 from VDD and the
@@ -584,23 +584,12 @@ margin is now 10 ps.
 Hand-off views
 --------------
 
-``make flow-views`` writes the views under ``build/flow/views/`` from the
-final stage:
-
-================= ================================================================
-File              Contents
-================= ================================================================
-``pfu.gds``       the GDS, merged by KLayout from ``pfu_final.def`` and the
-                  platform's cell GDS; the SRAM abstracts have no drawn
-                  layout and stay empty cells
-``pfu.lef``       abstract LEF
-``pfu.v``         netlist without supplies or filler cells
-``pfu_power.v``   netlist with supplies
-``pfu.spef``      parasitics from the platform's RC rules
-``pfu.sdc``       the functional constraints as timed on the final layout
-``pfu_slow.lib``  timing model at the slow corner, and ``pfu_typical.lib`` and
-                  ``pfu_fast.lib``
-================= ================================================================
+``make flow-views`` writes the hand-off views under ``build/flow/views/`` from
+the final stage: the routed database and DEF, the merged GDS, the abstract LEF,
+a simulation netlist and an LVS netlist, the SPEF, one SDC for each mode,
+Liberty for each corner and the pin order. ``make views-check`` checks each of
+them. Cantan-PFU integration notes (Hand-off views) gives the table of files
+and checks.
 
 Each timing model is written in a session of its own with one corner
 loaded, and from copies of the constraints without ``set_driving_cell``, whose

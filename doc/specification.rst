@@ -510,7 +510,7 @@ Edge   Event
 
 A credit captured before the counters run would be lost, so the capture
 starts 3 edges after the last pipelined reset. The link controller must not
-return credits before edge 8, as Cantan-PFU interface, Integration notes
+return credits before edge 8, as Cantan-PFU integration notes
 says.
 
 Minimum reset lengths
@@ -577,6 +577,9 @@ Modes
      - 0
      - 1.5 GHz and 750 MHz
      - ``bist_sel_q`` = 1, BIST drives the macros
+
+The select flops are held through their output pin, which is QN on the kit's
+flops, so the case value there is the select inverted.
 
 Scan
 ----
