@@ -276,9 +276,10 @@ Status
 With the RTL as it stands, all eleven runs pass in Verilator and in the team's
 simulator. The runs that gained checks for mutants (``idle``, ``mbist``,
 ``resets``, ``config``, ``errors``, ``starve`` and ``single``) also pass with
-seeds 2 to 5. The pool-entry and AXI-release checks in ``single`` and
-``resets`` were run in Verilator only, with seeds 1 to 5, and each still
-catches its mutants with seeds 2 and 3.
+seeds 2 to 5. After the pool-entry and AXI-release checks were added, all
+eleven runs passed again in both simulators, ``single`` and ``resets`` with
+seeds 1 to 5 in Verilator, and the four caught mutants of the patched copy
+also fail in the team's simulator.
 
 Each main checker was seen to fail on a bad input: a port-level wrapper around
 the RTL (outside the repository) delayed ``l1_rx_crd`` by 3 cycles (credit
