@@ -336,7 +336,8 @@ Control     19 of 20     16 of 20     14 of 20
 
 The two that survive are 11, which our own proof shows equal (see Mutant
 proofs) while the sign-off proof does not finish on the whole design, and
-100, which changes only a latency that the interface leaves open.
+100, which only makes an idle ingress answer an enable or a table request
+one cycle sooner, which the interface allows.
 
 Survivors of earlier draws got a check from the interface where one exists:
 
@@ -383,12 +384,15 @@ synchronizer output (11, ``pfu``)               6 ``clk`` edges (below). The cha
                                                 from the reset pipeline, and a legal core reset
                                                 lasts 16.
 Ingress slice-gate enable stuck on at ``l1``    Not caught, and not equal. With the gate always open,
-(100, ``pfu_port``)                             a table request to an idle port is taken one ``clk``
-                                                cycle earlier, so its AXI response can come one
-                                                ``axi_clk`` cycle earlier. The interface gives no
-                                                latency for a table access, so no check from it can
-                                                tell the two apart. This is the only effect we found
-                                                in the RTL.
+(100, ``pfu_port``)                             an idle ingress sees a ``PORT_ENABLE`` change or a
+                                                table request one ``clk`` cycle earlier. In
+                                                ``config`` the first credit after an enable of
+                                                ``l1`` comes in cycle 7,218 instead of 7,219, and
+                                                AXI responses move by an ``axi_clk`` cycle. The
+                                                interface bounds these only from above (the first
+                                                credit within 4 cycles of ``bvalid``, a table
+                                                access within 32 cycles), so no check from it can
+                                                tell the two apart.
 =============================================== =====================================================
 
 tests/cases/mutant_survivors.patch adds the six mutants to a copy of rtl/
