@@ -65,7 +65,7 @@ proc grid_vias {net} {
 set added_straps 0
 set added_stacks 0
 set m5_layer [$tech findLayer M5]
-set clearance [expr {round(0.1 * $dbu)}]
+set clearance [expr {round(0.08 * $dbu)}]
 set taken [concat [layer_boxes [$block findNet VDD] M5] [layer_boxes [$block findNet VSS] M5]]
 
 # A strap goes to its place (a row end or a row piece's middle, VDD on the
@@ -104,6 +104,7 @@ foreach net_name {VDD VSS} {
 
     # Rail ends beside a macro that no strap of the net reaches
     array unset needed
+    array unset allowed
     set half_step [expr {$strap_step / 2}]
     set end_inset [expr {$strap_width / 2 + 6}]
     foreach rail $rails {
@@ -127,12 +128,17 @@ foreach net_name {VDD VSS} {
         }
         if {![llength $short]} continue
         set middle [expr {($x0 + $x1) / 2 + ($net_name eq "VDD" ? -$half_step : $half_step)}]
-        if {[llength $short] == 4 && max($middle - $x0, $x1 - $middle) <= $reach} {
-            lappend needed([list $middle [expr {$net_name eq "VDD" ? -1 : 1}]]) $y
+        set spare [expr {$reach - max($middle - $x0, $x1 - $middle)}]
+        if {[llength $short] == 4 && $spare >= 0} {
+            set key [list $middle [expr {$net_name eq "VDD" ? -1 : 1}]]
+            lappend needed($key) $y
+            set allowed($key) [expr {[info exists allowed($key)] ? min($allowed($key), $spare) : $spare}]
             continue
         }
         foreach {end direction} $short {
-            lappend needed([list [expr {$end + $direction * $end_inset}] $direction]) $y
+            set key [list [expr {$end + $direction * $end_inset}] $direction]
+            lappend needed($key) $y
+            set allowed($key) [expr {$reach - $end_inset}]
         }
     }
 
@@ -155,8 +161,20 @@ foreach net_name {VDD VSS} {
             set y0 [expr {[lindex $run 0] - $strap_width / 2}]
             set y1 [expr {[lindex $run end] + $strap_width / 2}]
             set x [free_position $place $direction $y0 $y1]
+            if {abs($x - $place) > $allowed($key)} {
+                fail [format "the channel strap at x %.3f um is beyond %.2f um of its rail ends" \
+                    [expr {double($x) / $dbu}] $channel_strap_reach]
+            }
             set x0 [expr {$x - $strap_width / 2}]
             set x1 [expr {$x0 + $strap_width}]
+            # An end that stops inside an M6 strap of the net runs on to cover
+            # it, so that the strap gets its via there.
+            foreach strap $m6 {
+                lassign $strap sx0 sy0 sx1 sy1
+                if {$sx0 > $x0 || $sx1 < $x1} continue
+                if {$y0 > $sy0 && $y0 < $sy1} { set y0 $sy0 }
+                if {$y1 > $sy0 && $y1 < $sy1} { set y1 $sy1 }
+            }
             odb::dbSBox_create $swire $m5_layer $x0 $y0 $x1 $y1 STRIPE
             lappend taken [list $x0 $y0 $x1 $y1]
             incr added_straps
@@ -171,11 +189,14 @@ foreach net_name {VDD VSS} {
                 }
                 incr added_stacks
             }
+            set upward 0
             foreach strap $m6 {
                 lassign $strap sx0 sy0 sx1 sy1
                 if {$sx0 > $x || $sx1 < $x || $sy0 < $y0 || $sy1 > $y1} continue
                 odb::dbSBox_create $swire [dict get $vias M5-M6] $x [expr {($sy0 + $sy1) / 2}] STRIPE
+                incr upward
             }
+            if {!$upward} { fail [format "the channel strap at x %.3f um meets no M6 strap" [expr {double($x) / $dbu}]] }
         }
     }
 }

@@ -5,20 +5,18 @@ free_mode_pins
 set block [ord::get_db_block]
 
 # PORT BUFFERS
-# Every port that switches must reach the logic through a buffer. Ports whose
-# net meets any other cell get one, placed at the core edge next to the pin.
-# The clock ports are left to the tree, and unread inputs need none.
+# Every port that switches must reach the logic through a buffer. Every port
+# whose net meets a cell gets one of its own, placed at the core edge next to
+# the pin, even where placement left a buffer there: repair may take that one
+# out and hang the logic on the port. The clock ports are left to the tree,
+# and unread inputs need none.
 set buffer [[ord::get_db] findMaster $port_buffer]
 set core [$block getCoreArea]
 set added 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
-    set others [lmap iterm [$net getITerms] {
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
-        set iterm
-    }]
-    if {![llength $others]} continue
+    if {![llength [$net getITerms]]} continue
     # The port keeps its net, whose name is the port's, and the cells move
     # to the inner net.
     set inst [odb::dbInst_create $block $buffer port_buffer_[incr added]]

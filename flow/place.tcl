@@ -32,6 +32,42 @@ foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
 }
 puts "place: [llength $mouths] partial blockages at channel mouths"
 
+# The rows right at a mouth stay empty through every later stage, so that the
+# wires turning out of the channel there find M2 and M4 free of pins. The
+# blockage stops short of each tap, which the placement check would fail.
+set keepout [expr {round($mouth_keepout * [$block getDbUnitsPerMicron])}]
+set taps [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master} continue
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set keepouts 0
+foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
+    set x0 [expr {[lindex $left 1] - $overhang}]
+    set x1 [expr {[lindex $right 0] + $overhang}]
+    foreach {y0 y1} [list [expr {$row_bottom - $keepout}] $row_bottom $row_top [expr {$row_top + $keepout}]] {
+        set cuts {}
+        foreach tap $taps {
+            lassign $tap tx0 ty0 tx1 ty1
+            if {$tx1 > $x0 && $tx0 < $x1 && $ty1 > $y0 && $ty0 < $y1} { lappend cuts [list $tx0 $tx1] }
+        }
+        set start $x0
+        foreach cut [lsort -integer -index 0 $cuts] {
+            lassign $cut cut0 cut1
+            if {$cut0 > $start} {
+                odb::dbBlockage_create $block $start $y0 $cut0 $y1
+                incr keepouts
+            }
+            set start [expr {max($start, $cut1)}]
+        }
+        if {$x1 > $start} {
+            odb::dbBlockage_create $block $start $y0 $x1 $y1
+            incr keepouts
+        }
+    }
+}
+puts "place: $keepouts blockages keep the mouth rows empty"
+
 # FIRST PLACEMENT
 global_placement -timing_driven -density $place_density
 
