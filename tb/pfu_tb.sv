@@ -283,6 +283,8 @@ module pfu_tb;
     $display("SUMMARY delivered %0d messages, dropped %0d, pin-to-pin checked %0d (max %0d/%0d/%0d cycles for 1/2/3 beats), credit checks %0d",
              model.delivered_msgs, model.dropped_msgs, model.timed_msgs, model.latency_max[1],
              model.latency_max[2], model.latency_max[3], model.credit_checks);
+    $display("SUMMARY enable latency checks %0d, %0d of them with a beat at the write edge", enable_checks,
+             enable_checks_beat);
     $display("FIGURE cycles %0d", now());
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -462,6 +464,7 @@ module pfu_tb;
       end
       if (!model.in_reset) model.core_reset(cycle);
       links_reset();
+      enable_clear();
       prev_rst_low = 1'b1;
       edges_high = 0;
     end else begin
@@ -474,6 +477,11 @@ module pfu_tb;
         model.rx_cycle(p, cycle, rx_valid[p] === 1'b1, rx_sop[p], rx_eop[p], rx_class[p], rx_data[p],
                        (rx_crd_s[p] === 3'bxxx) ? 3'b000 : rx_crd_s[p]);
       model.check_credits(cycle);
+      enable_check(cycle);
+      if (cycle == enable_write_edge) begin
+        enable_arm(cycle);
+        enable_write_edge = 0;
+      end
       for (int p = 0; p < PORTS; p++)
         model.tx_cycle(p, cycle, tx_valid_s[p] === 1'b1, tx_sop_s[p], tx_eop_s[p], tx_class_s[p], tx_data_s[p]);
       for (int p = 0; p < PORTS; p++) begin
@@ -522,6 +530,64 @@ module pfu_tb;
       fail("AXI ready or valid output is unknown");
     if (bvalid_s === 1'b1 && $isunknown(bresp_s)) fail("bresp_s is unknown");
     if (rvalid_s === 1'b1 && $isunknown(rresp_s)) fail("s_axi_rresp is unknown");
+  endtask
+
+  // ENABLE LATENCY
+  // A PORT_ENABLE write is made at the second clk edge after the axi_clk edge that accepts it.
+  // A disabled port with an empty buffer returns its first credit of each class with free
+  // slots exactly three edges later, or two if a beat arrived at that edge or at one of the
+  // two before it. Ports whose buffer may hold beats at the accept are left to the bound.
+  localparam int ACCEPT_TO_WRITE_EDGES = 2;
+  localparam int ENABLE_EDGES_IDLE = 3;
+  localparam int ENABLE_EDGES_BEAT = 2;
+  longint enable_write_edge = 0;       // 0 when no write is due
+  logic [4:0] enable_ports_checked;
+  longint enable_due [PORTS][CLASSES]; // cycle of the first credit, 0 when not checked
+  longint enable_checks = 0;
+  longint enable_checks_beat = 0;
+
+  task automatic enable_accept(logic [4:0] data, longint cycle);
+    enable_write_edge = cycle + ACCEPT_TO_WRITE_EDGES;
+    for (int p = 0; p < PORTS; p++)
+      enable_ports_checked[p] = data[p] && !model.en_value[p] && model.en_settle[p] < cycle && !model.rx_open[p] &&
+                                model.pend_from[p] == 0 && model.maybe_from[p] == 0;
+  endtask
+
+  task automatic enable_arm(longint write_edge);
+    int edges;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!enable_ports_checked[p] || model.rx_open[p]) continue;
+      edges = model.last_rx[p] < write_edge - 2 ? ENABLE_EDGES_IDLE : ENABLE_EDGES_BEAT;
+      for (int c = 0; c < CLASSES; c++) begin
+        if (!model.free_surely(p, c) || model.last_credit[p][c] >= write_edge - ACCEPT_TO_WRITE_EDGES) continue;
+        // A credit set by edge k is sampled in cycle k + 1.
+        enable_due[p][c] = write_edge + edges + 1;
+        if (edges == ENABLE_EDGES_BEAT) enable_checks_beat++;
+      end
+    end
+  endtask
+
+  task automatic enable_check(longint cycle);
+    longint credit_edge;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        if (enable_due[p][c] == 0) continue;
+        if (rx_crd_s[p][c] === 1'b1 || cycle > enable_due[p][c]) begin
+          enable_checks++;
+          credit_edge = enable_due[p][c] - 1;
+          if (rx_crd_s[p][c] !== 1'b1 || cycle != enable_due[p][c])
+            fail($sformatf("%s class %0d: first credit after the enable set by edge %0d, expected edge %0d",
+                           port_name(p), c, rx_crd_s[p][c] === 1'b1 ? cycle - 1 : -1, credit_edge));
+          enable_due[p][c] = 0;
+        end
+      end
+    end
+  endtask
+
+  task automatic enable_clear();
+    enable_write_edge = 0;
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < CLASSES; c++) enable_due[p][c] = 0;
   endtask
 
   // AXI PROTOCOL CHECKS
@@ -587,6 +653,10 @@ module pfu_tb;
         accept_seen = 1'b1;
         accept_seen_cycle = now();
         accept_seen_edges = axi_high_edges;
+      end
+      if (awvalid_s && awready_s === 1'b1 && wvalid_s && wready_s === 1'b1 && rst_n === 1'b1 && !model.bist_busy &&
+          s_axi_awaddr == REG_PORT_ENABLE && s_axi_wstrb == 4'hf) begin
+        enable_accept(s_axi_wdata[4:0], now());
       end
       if (awvalid_s && awready_s === 1'b1) aw_count++;
       if (wvalid_s && wready_s === 1'b1) w_count++;
@@ -1908,6 +1978,27 @@ module pfu_tb;
     wait_credits_full(5'h1f, 80);
     reg_check(REG_PORT_STATUS);
     for (int p = 0; p < PORTS; p++) reg_check(reg_drop_count(p));
+
+    // Enables with a beat at the write edge. Each port is disabled and takes eight
+    // dropped one-beat messages, so that their class has free slots, and is
+    // enabled while one more message arrives.
+    for (int p = 0; p < PORTS; p++) begin
+      int cls;
+      cls = p % CLASSES;
+      reg_write(REG_PORT_ENABLE, 32'(5'h1f & ~(5'd1 << p)));
+      wait_cycles(ENABLE_SETTLE + 8);
+      for (int n = 0; n < 8; n++) queue_plan(p, new_message(p, cls, 1, (p + 1) % PORTS));
+      wait_cycles(40);
+      fork
+        reg_write(REG_PORT_ENABLE, 32'h1f);
+        begin
+          do @(posedge axi_clk); while (!(s_axi_awvalid && awready_s === 1'b1));
+          queue_plan(p, new_message(p, cls, 1, (p + 1) % PORTS));
+        end
+      join
+      wait_cycles(40);
+      wait_credits_full(5'h1f, 80);
+    end
 
     // Re-enable a port that still holds beats: l3 gives no class 1 credits,
     // so l1's class 1 buffer fills.
