@@ -156,7 +156,7 @@ whatever the order of enables, disables and traffic. In particular:
 * After reset every class is free for its whole size, and the port is
   disabled. The first enable returns ``size`` credits per class, one per
   cycle, starting no later than 4 cycles after ``s_axi_bvalid`` of the
-  write rises.
+  write rises. The exact edge is given in Enable and disable.
 * Re-enabling a port that still holds beats returns only the slots that are
   neither outstanding nor occupied; the remaining beats return their credits
   as they leave.
@@ -185,6 +185,34 @@ disabled:
   that carries a credit moves that slot from outstanding to free;
 * messages already in its buffer are still forwarded, and its egress works
   as usual.
+
+A ``PORT_ENABLE`` write is made at the second ``clk`` edge after the
+``axi_clk`` edge that accepts it (``awready`` and ``wready`` high), and
+``s_axi_bvalid`` rises two ``clk`` edges after the write. The request reaches
+the core one ``clk`` edge after it is raised, so the write edge is always an
+``axi_clk`` edge, whichever phase the crossing starts in.
+
+When the write enables a port that is receiving no message, the first credit
+of each class with free slots comes at a fixed ``clk`` edge after the write
+edge, at which ``P_rx_crd`` rises. The edge depends only on whether the
+ingress had work in the cycles just before the write edge, and is the same
+for every port:
+
+=================================================================== ============
+Ingress before the write edge                                       First credit
+=================================================================== ============
+idle: no beat on ``P_rx`` in the three cycles up to the write edge, edge 3
+and no beat held in its buffer in the two cycles before it
+had work: a beat on ``P_rx`` in one of the three cycles up to the   edge 2
+write edge, or a beat held in its buffer in one of the two cycles
+before it
+=================================================================== ============
+
+Edges are counted from the write edge (edge 0). A cycle here ends at an
+edge, so a beat on ``P_rx`` in the cycle that ends at the write edge is the
+one sampled at that edge. On an idle port the first credit comes one cycle
+after ``s_axi_bvalid`` rises, and on one that had work at the edge at which
+``s_axi_bvalid`` rises.
 
 Message checks and drops
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,6 +377,25 @@ none comes within 32 cycles, the access is cancelled without effect and
 answered with SLVERR, so the other registers stay reachable under line-rate
 single-beat traffic. A lookup in a cycle before a table write takes effect
 sees the old entry, and one after it the new entry.
+
+The access reaches port ``p`` at the second ``clk`` edge after the
+``axi_clk`` edge that accepts it, the edge at which a ``PORT_ENABLE`` write
+would be made (edge 0 below). Like an enable, it is taken one edge later on
+an idle port:
+
+=============================================================== ============
+Ingress before edge 0                                           Earliest edge
+=============================================================== ============
+idle                                                            edge 2
+had work                                                        edge 1
+=============================================================== ============
+
+Idle and had work are as in Enable and disable. An enabled port counts as
+idle only if, in addition, no beat arrived on ``P_rx`` in the 16 cycles up to
+edge 0 and ``P_rx_crd`` is low in the cycles that end at edges 0 and 1. An
+enabled port that is neither may take edge 1 or edge 2. The access is made
+at the earliest edge, or at the first later edge without a lookup. A write
+takes effect at that edge, and a read registers its entry one edge later.
 
 Memory BIST
 ~~~~~~~~~~~
