@@ -74,11 +74,11 @@ Each run's window is the one the testbench prints:
 ============ ======================================= ==================== ========
 Run          Window (figures)                        Time                 Cycles
 ============ ======================================= ==================== ========
-workload     ``full_load_start_ns``,                 1,831.2 to 5,827.2   6,000
+workload     ``full_load_start_ns``,                 1,698.0 to 5,694.0   6,000
              ``full_load_end_ns``                    ns
-idle         ``idle_start_ns``, ``idle_end_ns``      1,588.7 to 3,533.5   2,920
+idle         ``idle_start_ns``, ``idle_end_ns``      1,455.5 to 3,400.3   2,920
                                                      ns
-partial      ``partial_start_ns``,                   1,787.2 to 4,451.2   4,000
+partial      ``partial_start_ns``,                   1,654.0 to 4,318.0   4,000
              ``partial_end_ns``                      ns
 ============ ======================================= ==================== ========
 
@@ -103,24 +103,101 @@ moves beats on two of the five ingresses, egresses and crossbar buses, so the
 power that follows the beats is 40% of its full-load value before any fixed
 power is added. With the fixed share ``F`` of 5.8% from the idle run the
 estimate is 0.4 + 0.6 F = 43.5%, and the measured ratio is 3 points above it.
-Summing cell power by unit (registers carry their unit's name, the clock tree
-its own) on the layout of run power-1 shows where that comes from:
 
-=============================== ========== ========== ========
-Part                            workload   partial    share
-=============================== ========== ========== ========
-registers of the five slices    22.1 mW    9.0 mW     41%
-clock tree                      10.5 mW    5.6 mW     53%
-allocator registers             1.5 mW     1.1 mW     76%
-other logic (unnamed cells)     37.0 mW    17.2 mW    46%
-=============================== ========== ========== ========
+``make power-breakdown`` shows where that comes from. It reads the layout and
+the three SAIF files once more and sums each cell's power into a unit and a
+class. Registers keep their RTL names. A cell that synthesis or the layout
+added takes the unit of the nearest named register it feeds, and such a cell
+between an ingress read data register (``beat_out``) and an egress register
+counts as crossbar. The clock tree is split at the gates: the trunk holds the
+buffers ahead of every gate and the gates clocked from them, and the gated part
+the rest. Each unit's total is split into the clock tree, registers (with
+their clock pins), other logic, buffers off the clock (repeaters and hold
+delays) and leakage. The cells add up to the design total within 0.01 mW.
 
-The busy slices draw what they draw at full load, and the idle ones almost
-nothing, so the slices follow the beats. The clock tree does not, because its
-trunk and the branches up to the slice gates toggle in every cycle, and the
-allocator has no gate of its own. The crossbar and egress logic of the two
-busy ports also runs the full width of the die. The figure stays listed as a
-miss with this cause.
+Results on the layout of run route-4 with the SAIF files of run power-3, in
+mW:
+
+=========================== ========== ======= ========= ===============
+Unit                        workload   idle    partial   partial share
+=========================== ========== ======= ========= ===============
+ingress, ``l0`` and ``fab``  10.19      0.06    10.21     100%
+ingress, ``l1`` to ``l3``    16.16      0.08    0.15      1%
+egress, ``l0`` and ``fab``   6.71       0.10    6.66      99%
+egress, ``l1`` to ``l3``     9.32       0.13    0.53      6%
+allocator                   3.44       0.95    2.05      59%
+crossbar                    9.87       0.05    5.16      52%
+control (csr, AXI, BIST)    0.32       0.30    0.30      97%
+clock trunk                 4.22       2.88    3.42      81%
+clock behind the gates      13.78      0.06    5.34      39%
+tie cells and others        0.20       0.01    0.09      46%
+total                       74.20      4.61    33.91     45.7%
+=========================== ========== ======= ========= ===============
+
+=========================== ========== ======= ========= ===============
+Class                       workload   idle    partial   partial share
+=========================== ========== ======= ========= ===============
+clock tree                  17.96      2.91    8.73      49%
+registers                   23.95      1.25    10.69     45%
+logic                       16.78      0.00    7.92      47%
+buffers and hold delays     15.12      0.00    6.14      41%
+leakage                     0.39       0.45    0.43      110%
+=========================== ========== ======= ========= ===============
+
+The slices follow the beats exactly: the two busy slices draw what they draw
+at full load (16.87 mW against 16.90 mW), and the three idle ones almost
+nothing. Against 40% of full load (29.68 mW) partial load spends 4.23 mW more,
+and that excess comes from four places:
+
+* the clock trunk, 1.73 mW over its 40%. It toggles in every cycle and drives
+  184 leaf gates of the rx registers (37 in each slice, synthesized from the
+  rx enable), 164 leaf gates of the allocator, crossbar and control, the ten
+  slice gates and 470 ungated registers;
+* the crossbar, 1.21 mW over. The buses of ``l0`` and ``fab`` start at the two
+  ends of the die and drive the multiplexers of all five egresses. At partial
+  load a bus costs 2.58 mW, against 1.97 mW for the average bus at full load;
+* the allocator, 0.67 mW over. It has no gate of its own, so its 295 ungated
+  registers draw 0.86 mW even at idle;
+* the control registers, 0.17 mW over, and the idle egresses, 0.40 mW over.
+
+Even with none of this excess the ratio would be 40%, because every beat costs
+the same energy at partial and at full load. The specification's 35% needs
+the energy of a beat on ``l0`` and ``fab`` to be about a quarter below that of
+an average beat at full load, while the floorplan puts those two ports at the
+ends of the die, which makes their beats the dearest. The figure stays listed
+as a miss with this cause.
+
+The ``workload`` run is the specification's full load as written: all five
+ingresses at line rate, all three classes, lengths 1 to 3, random data, and a
+random derangement of the destinations drawn again every 1,500 cycles (five
+of them in the window).
+
+Three changes aimed at the excess were each measured on a layout of their
+own, each on top of the one before. They are kept apart from the design with
+their run record (Partial-load attempts), and none of them reaches the limit:
+
+* one gate for each port's rx register in place of 37 leaf gates on the
+  trunk (run partial-1);
+* a gate for the allocator and crossbar that opens with any slice gate, as
+  the clock gating plan of the specification has it (run partial-2);
+* the rx gate and the flops that sample the link pins placed with the slice
+  gates at each branch point, so that the trunk ends there (run partial-3).
+
+=============== ========== ======= ======== ========== ==========
+Run             Full load  Idle    Partial  Setup      Hold
+=============== ========== ======= ======== ========== ==========
+power-3         74.20 mW   6.22%   45.70%   13.26 ps   8.42 ps
+partial-1       73.37 mW   5.17%   45.46%   16.08 ps   4.28 ps
+partial-2       75.85 mW   2.75%   45.39%   16.60 ps   8.24 ps
+partial-3       74.08 mW   2.72%   45.60%   9.99 ps    7.79 ps
+=============== ========== ======= ======== ========== ==========
+
+The trunk falls from 3.42 mW to 1.27 mW at partial load in run partial-2, but
+the rx and switch trees behind the new gates take 1.91 mW of it back, since
+they toggle whenever their port, or any port, moves beats. The gains show in
+full only at idle. Layout partial-2 also came out of the clock tree stage
+with about 3,900 more hold buffers than route-4, mostly on the ingress data
+paths, which raised its full-load power.
 
 Sign-off's own power check on the same layout (run signoff-3) gives
 261.5 mW for ``workload``, of which 187.1 mW are macros, so 74.4 mW of
