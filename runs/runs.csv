@@ -16,3 +16,16 @@ route-4,51cc66f,final,13.26,0,8.42,10,0,,grid with 16 um bump pads; M8 M9 2 um a
 power-3,51cc66f,own power scripts,,,,,,,route-4 layout; standard cells 74.2 mW full load; idle 6.2%; partial 45.7%; gated flops 97.2%; SLVT 22.6%
 power-3-ir,51cc66f,own IR map,,,,,,,route-4 layout at 1.25x full load: 22.86 mV VDD (3.27%) and 15.80 mV VSS (2.26%)
 signoff-3,547698d,sign-off,17.2,0,8.5,10,0,13347,make signoff on a clean checkout of the route-4 layout; all checks pass but ir (5.77%/8.07%); constraint audit passes; stale pending rows removed after
+so-ir-4,712528c,sign-off power and ir,,,,,,,signoff run --only power and ir on route-4 with the new limits (SRAMs at Liberty power alone): 261.5 mW; drop 5.27% VDD and 7.37% VSS at the fab table macro
+ir-xcheck-4,3785f06,own IR map,,,,,,,route-4 layout at sign-off's load (macros' Liberty power; 1.0x): 259.2 mW; 4.84% VDD and 6.93% VSS against sign-off's 5.27% and 7.37%
+ir-exp-2,7fceed5,grid trials,,,,,,,route-4 layout with its grid rebuilt by the flow's grid script; channel edge and table straps: 2.53%/2.09% at the requirements' load (1.25x); 4.61%/4.25% at sign-off's load
+flow-ir-1,7fceed5,final,17.08,0,7.55,5,0,,channel straps (first rule at 1.35 um: 2394 router violations; then fixed) and M6 edge straps; not kept
+groute-exp-1,7fceed5,global route,5.46,0,10.00,19,,,M6 layer adjustment 0.05 instead of 0.1; not kept
+route-5,7fceed5,final,7.12,0,7.31,9,0,,channel edge and table straps; BIST select case analysis by pin polarity
+groute-exp-2,1a7eb99,global route,8.39,0,9.96,4,,,two rows kept empty at each channel mouth through every stage; not kept (came after route-5 went into sign-off)
+views-1,771bcd9,hand-off views,,,,,,,make views and views-check on the route-4 layout: 18 checks pass; 7 bad-input cases fail as they must
+partial-1,bdc472e,final,16.08,0,4.28,7,0,13060,attempt 1 (runs/partial_load_attempts patch 0001): rx register behind one gate per port; global route setup 10.80 ps; standard cells 73.37 mW full load; idle 5.17%; partial 45.46%; not kept
+partial-2,8d17c34,final,16.60,0,8.24,7,0,13775,attempt 2 (patch 0002 on 0001): switch gate for allocator and crossbar; global route setup 5.68 ps; 18450 hold buffers; standard cells 75.85 mW full load; idle 2.75%; partial 45.39%; not kept
+partial-3,1591197,final,9.99,0,7.79,4,0,13490,attempt 3 (patch 0003 on 0002): rx gate and pin flops at the branch points; global route setup 6.37 ps; standard cells 74.08 mW full load; idle 2.72%; partial 45.60%; not kept
+signoff-4,1a7eb99,sign-off,,,,9,0,,make signoff on a clean checkout of route-5; stopped after 45 minutes: electrical failed (fab_rx_valid and rst_n met logic with no port buffer); ir 4.64%/4.28% (tool rows); all other finished checks passed
+route-6,92764be,final,14.59,0,6.11,8,0,,every loaded port buffered; mouth rows kept empty; channel strap fixes from the review
