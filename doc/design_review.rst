@@ -309,9 +309,12 @@ models run with ``make model``.
        (97.2%) the limit of 95% is still met, but these flops clock in every
        cycle of the idle and partial runs.
      - minor
-     - See the partial-load attempts (runs/partial_load_attempts.rst), which
-       gate the allocator and the crossbar behind a clock gate that opens with
-       any slice gate; the specification gives the count as measured.
+     - The specification now traces the count to the units that have no gate
+       of their own (Clock gating). A gate for the allocator and crossbar that
+       opens with any slice gate took the ungated flops from 491 to 207 and
+       the idle ratio from 6.2% to 2.8%, but moved the partial ratio by
+       0.3 points and raised full-load power, so it is kept as an attempt and
+       not in the design (Partial-load attempts, run partial-2).
      - ``make gating-share``, ``make power-breakdown``
    * - 27
      - Rows in the channels beside a macro ended up to 4.5 um from an M5
@@ -345,3 +348,19 @@ models run with ``make model``.
      - The case value follows the pin: inverted on QN (Modes).
      - sign-off ``corners`` and ``slack`` in each mode; the hand-off views'
        SDC check
+   * - 29
+     - No egress pool entry above entry 4 ever holds a beat in normal
+       operation: when a beat is written at most four entries are full, so
+       entries 5 and 6 (about 2,600 flops over the five ports) fill only after
+       a link-controller fault, with more than 127 credits returned. In that
+       fault the allocator also counts a credit that the egress drops, and
+       the rule that keeps three entries free for other classes no longer
+       holds.
+     - minor
+     - Open. The pool size of 7 follows the pool-credit loop of 5 cycles
+       counted in the specification (Egress pool sizing), which the bench
+       shows is shorter in the design. Sizing the pool to the measured loop
+       changes the sizing parameter and the line-rate goal, and needs the
+       same review; the fault case belongs to the link controller's error
+       handling. Found while writing the bench checks of the egress pool.
+     - ``single`` (pool entry walk), mutant record

@@ -391,7 +391,7 @@ placement of the synthesized netlist"), so the flow leaves them free. Router
 fences cannot do it either, since a fence is closed to every cell outside its
 group and synthesis names registers only.
 
-Three things are done for the routes:
+Four things are done for the routes:
 
 * Partial blockages of 40% density cover the mouths of the channels between
   the buffer macros, 5.4 um deep above and below the row and 2.16 um past the
@@ -399,6 +399,9 @@ Three things are done for the routes:
   east or west on M2 and M4, and the first placement packed those mouths. The
   blockages guide global placement only and are removed before legalization,
   which would take them for hard ones.
+* Two rows at each mouth (0.54 um above and below the macro row, over the
+  same width) are kept empty by hard blockages through every stage, stopping
+  short of each tap, so that repair cannot fill them again (run route-6).
 * Channel T is 3.94 um wide, not 3.02 um. The ingress control crosses the row
   beside the table, and with the narrower channel the last overflow stood
   above it, in the north band at x = 144 um.
@@ -430,6 +433,14 @@ a placement density of 0.60, routing without timing weights and a second full
 global route after the repair each left between one and six edges, at other
 places, so the overflow at this level moves with any change rather than
 standing at one fault.
+
+The grid additions of route-5 and the port buffers of route-6 brought it back
+to 8 to 9 tracks (runs/grid_strengthening.rst, Global route overflow). It sits
+in the channels of ``l1`` and ``l2``, on horizontal gcell edges that straddle
+the macro row's north edge or a macro's pin edge, where the macro blocks M2 and
+M4 in part of the gcell. The empty mouth rows took it from 9 to 4 tracks in a
+trial and to 8 in route-6, with detailed routing clean every time, and it is
+still open.
 
 The crossbar's five 260-bit buses cross every slice boundary. The flow counts
 the nets whose routes cross each boundary on each horizontal layer
