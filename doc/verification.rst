@@ -91,7 +91,7 @@ Plusargs                       Cycles  What it does
                                        ``axi_clk`` edge after an AXI reset alone, with
                                        ``test_mode`` at 0 and at 1. Then link credits
                                        counted from the 8th edge.
-``+test=config``               17,827  Partition windows on every port in two class
+``+test=config``               18,387  Partition windows on every port in two class
                                        orders (random sizes, windows written touching a
                                        neighbour, one beat into it, past the end of the
                                        buffer and below 3 beats) with traffic through
@@ -101,7 +101,9 @@ Plusargs                       Cycles  What it does
                                        end beyond 64, enabled, not empty, below the
                                        credits outstanding), a shrink after credits were
                                        spent on a disabled port, enables changed during
-                                       traffic, re-enable of a port that holds beats,
+                                       traffic, an enable of every port while a beat
+                                       arrives at the write edge, re-enable of a port
+                                       that holds beats,
                                        table access under line-rate one-beat lookups,
                                        table reads on every port under lookups in most
                                        cycles, and table writes on every port whose wait
@@ -200,6 +202,14 @@ Credit latency                      From a cycle in which a class holds its whol
                                     buffer 3 cycles earlier (a beat seen on tx in cycle t left
                                     by t - 2). After an enable, the first credit of each class
                                     with free slots comes within 4 cycles of ``bvalid``.
+Enable latency                      A PORT_ENABLE write is made at the second ``clk`` edge
+                                    after the ``axi_clk`` edge that accepts it. On a port
+                                    that was disabled, receives no message and has nothing
+                                    in its buffer at the accept, the first credit of each
+                                    class with free slots is set exactly 3 edges after the
+                                    write edge, or exactly 2 with a beat on rx in the three
+                                    cycles up to it. Ports that may hold beats are left to
+                                    the bound above.
 Pin to pin                          A message found uncontended (see below) is on tx within 8
                                     cycles of its header on rx.
 Resets                              ``P_rx_crd`` and ``P_tx_valid`` low from the first edge
@@ -279,7 +289,12 @@ simulator. The runs that gained checks for mutants (``idle``, ``mbist``,
 seeds 2 to 5. After the pool-entry and AXI-release checks were added, all
 eleven runs passed again in both simulators, ``single`` and ``resets`` with
 seeds 1 to 5 in Verilator, and the four caught mutants of the patched copy
-also fail in the team's simulator.
+also fail in the team's simulator. After the enable latency checker and the
+enables with a beat at the write edge were added, all eleven runs passed
+again in both simulators, ``config``, ``resets`` and ``mbist`` also with seeds
+2 to 5 in Verilator, and ``+m100`` fails ``config`` in both at the same edge.
+The eleven runs make 803 enable latency checks, 5 of them with a beat at the
+write edge.
 
 Each main checker was seen to fail on a bad input: a port-level wrapper around
 the RTL (outside the repository) delayed ``l1_rx_crd`` by 3 cycles (credit
@@ -330,14 +345,15 @@ control logic, and a mutant is caught when a run fails or hangs. The bars are
 Draw        Caught       Before the   Bar
                          last checks
 =========== ============ ============ ============
-All         29 of 30     28 of 30     26 of 30
-Control     19 of 20     16 of 20     14 of 20
+All         29 of 30     29 of 30     26 of 30
+Control     20 of 20     19 of 20     14 of 20
 =========== ============ ============ ============
 
-The two that survive are 11, which our own proof shows equal (see Mutant
-proofs) while the sign-off proof does not finish on the whole design, and
-100, which only makes an idle ingress answer an enable or a table request
-one cycle sooner, which the interface allows.
+The one that survives is 11, which our own proof shows equal (see Mutant
+proofs) while the sign-off proof does not finish on the whole design.
+Survivor 100 made an idle ingress answer an enable or a table request one
+cycle sooner. Cantan-PFU interface now gives that latency exactly (Enable and
+disable), and the enable latency checker catches it in every run.
 
 Survivors of earlier draws got a check from the interface where one exists:
 
@@ -362,8 +378,8 @@ Table access re-issued after its SLVERR         ``config``: table writes whose w
                                                 entries read back
 =============================================== =====================================================
 
-The draw before the last checks left six survivors. Four now fail a run,
-one is proved equal, and one is neither (pool entries are numbered from 0):
+The draw before the last checks left six survivors. Five now fail a run and
+one is proved equal (pool entries are numbered from 0):
 
 =============================================== =====================================================
 Survivor (draw number)                          Outcome
@@ -383,16 +399,15 @@ Core hold-off chain not cleared by the          Proved equal for every ``rst_n``
 synchronizer output (11, ``pfu``)               6 ``clk`` edges (below). The chain fills with zeros
                                                 from the reset pipeline, and a legal core reset
                                                 lasts 16.
-Ingress slice-gate enable stuck on at ``l1``    Not caught, and not equal. With the gate always open,
-(100, ``pfu_port``)                             an idle ingress sees a ``PORT_ENABLE`` change or a
-                                                table request one ``clk`` cycle earlier. In
-                                                ``config`` the first credit after an enable of
-                                                ``l1`` comes in cycle 7,218 instead of 7,219, and
-                                                AXI responses move by an ``axi_clk`` cycle. The
-                                                interface bounds these only from above (the first
-                                                credit within 4 cycles of ``bvalid``, a table
-                                                access within 32 cycles), so no check from it can
-                                                tell the two apart.
+Ingress slice-gate enable stuck on at ``l1``    Caught by the enable latency checker in every run.
+(100, ``pfu_port``)                             With the gate always open, an idle ingress takes a
+                                                ``PORT_ENABLE`` change one ``clk`` edge earlier, so
+                                                the first credit of ``l1`` is set 2 edges after the
+                                                write edge instead of 3 (in ``config`` by edge
+                                                7,217 instead of 7,218). A table access on an idle
+                                                ``l1`` is likewise made one edge early, which the
+                                                checker does not time. The sign-off mutant check
+                                                catches it in ``idle``.
 =============================================== =====================================================
 
 tests/cases/mutant_survivors.patch adds the six mutants to a copy of rtl/
@@ -400,14 +415,14 @@ behind plusargs named after their draw numbers (``+m3``, ``+m11``,
 ``+m100``, ``+m101``, ``+m108``, ``+m109``). On that copy, outside the
 repository, ``single`` and ``resets`` pass without a plusarg, ``single`` fails
 with ``+m3``, ``+m101`` and ``+m109``, and ``resets`` fails with ``+m108``.
-``+m11`` and ``+m100`` pass ``single`` and ``resets``, and ``+m100`` also
-passes ``config``, which it takes in 17,907 cycles instead of 17,827 (the
-earlier table answers). The failing runs stop at these errors:
+``+m11`` passes ``single``, ``resets`` and ``config``. ``+m100`` fails every
+run at the first enable of ``l1``. The failing runs stop at these errors:
 
 =========== ==========================================================================================
 Plusarg     First error
 =========== ==========================================================================================
 ``+m3``     fab_tx: message tag 10190 beat 0 data 000027ce...0400...10008, sent 000027ce...0000...10008
+``+m100``   l1 class 0: first credit after the enable set by edge 7217, expected edge 7218 (``config``)
 ``+m101``   class 2 leaving the fab pool beside a class 0 stream: tag 10171 not delivered in 16 cycles
 ``+m108``   transfer accepted at axi_clk edge 3 after the AXI reset ends, before its synchronizer releases
 ``+m109``   order: tag 7970 overtook tag 7969 (fab to l2 class 0)
