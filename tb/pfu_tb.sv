@@ -283,8 +283,8 @@ module pfu_tb;
     $display("SUMMARY delivered %0d messages, dropped %0d, pin-to-pin checked %0d (max %0d/%0d/%0d cycles for 1/2/3 beats), credit checks %0d",
              model.delivered_msgs, model.dropped_msgs, model.timed_msgs, model.latency_max[1],
              model.latency_max[2], model.latency_max[3], model.credit_checks);
-    $display("SUMMARY enable latency checks %0d, %0d of them with a beat at the write edge", enable_checks,
-             enable_checks_beat);
+    $display("SUMMARY enable latency checks %0d, %0d of them on an ingress with work", enable_checks,
+             enable_checks_work);
     $display("FIGURE cycles %0d", now());
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -536,33 +536,54 @@ module pfu_tb;
   // A PORT_ENABLE write is made at the second clk edge after the axi_clk edge that accepts it.
   // A disabled port with an empty buffer returns its first credit of each class with free
   // slots exactly three edges later, or two if a beat arrived at that edge or at one of the
-  // two before it. Ports whose buffer may hold beats at the accept are left to the bound.
+  // two before it. A port that surely holds beats in its buffer takes two edges too. Other
+  // ports are left to the bound.
   localparam int ACCEPT_TO_WRITE_EDGES = 2;
   localparam int ENABLE_EDGES_IDLE = 3;
   localparam int ENABLE_EDGES_BEAT = 2;
   longint enable_write_edge = 0;       // 0 when no write is due
   logic [4:0] enable_ports_checked;
+  logic [4:0] enable_ports_empty;      // nothing in the buffer at the accept
   longint enable_due [PORTS][CLASSES]; // cycle of the first credit, 0 when not checked
   longint enable_checks = 0;
-  longint enable_checks_beat = 0;
+  longint enable_checks_work = 0;
 
   task automatic enable_accept(logic [4:0] data, longint cycle);
     enable_write_edge = cycle + ACCEPT_TO_WRITE_EDGES;
-    for (int p = 0; p < PORTS; p++)
-      enable_ports_checked[p] = data[p] && !model.en_value[p] && model.en_settle[p] < cycle && !model.rx_open[p] &&
-                                model.pend_from[p] == 0 && model.maybe_from[p] == 0;
+    for (int p = 0; p < PORTS; p++) begin
+      enable_ports_checked[p] = data[p] && !model.en_value[p] && model.en_settle[p] < cycle && !model.rx_open[p];
+      enable_ports_empty[p] = model.pend_from[p] == 0 && model.maybe_from[p] == 0;
+    end
   endtask
+
+  // Beats still to leave an ingress for one egress beyond what the pool and the pipeline can
+  // hold, less the two that can leave before the write edge, must be in its buffer.
+  function automatic bit buffer_surely_held(int port);
+    int held;
+    for (int e = 0; e < PORTS; e++) begin
+      held = 0;
+      for (int c = 0; c < CLASSES; c++) held += model.pend_beats[port][c][e];
+      if (held > model.pool_entries + PIPELINE_BEATS + 2) return 1;
+    end
+    return 0;
+  endfunction
 
   task automatic enable_arm(longint write_edge);
     int edges;
     for (int p = 0; p < PORTS; p++) begin
       if (!enable_ports_checked[p] || model.rx_open[p]) continue;
-      edges = model.last_rx[p] < write_edge - 2 ? ENABLE_EDGES_IDLE : ENABLE_EDGES_BEAT;
+      if (buffer_surely_held(p)) begin
+        edges = ENABLE_EDGES_BEAT;
+      end else if (enable_ports_empty[p]) begin
+        edges = model.last_rx[p] < write_edge - 2 ? ENABLE_EDGES_IDLE : ENABLE_EDGES_BEAT;
+      end else begin
+        continue;
+      end
       for (int c = 0; c < CLASSES; c++) begin
         if (!model.free_surely(p, c) || model.last_credit[p][c] >= write_edge - ACCEPT_TO_WRITE_EDGES) continue;
         // A credit set by edge k is sampled in cycle k + 1.
         enable_due[p][c] = write_edge + edges + 1;
-        if (edges == ENABLE_EDGES_BEAT) enable_checks_beat++;
+        if (edges == ENABLE_EDGES_BEAT) enable_checks_work++;
       end
     end
   endtask
@@ -2001,7 +2022,8 @@ module pfu_tb;
     end
 
     // Re-enable a port that still holds beats: l3 gives no class 1 credits,
-    // so l1's class 1 buffer fills.
+    // so l1's class 1 buffer fills. While disabled, l1 drops six class 0
+    // messages, so that class 0 has credits to return at the re-enable.
     link_return[3][1] = 0;
     split_beats(1, 1, 3, model.link_avail[3][1]);
     drain(1000);
@@ -2010,6 +2032,8 @@ module pfu_tb;
     reg_check(REG_PORT_STATUS);
     reg_write(REG_PORT_ENABLE, 32'h1d);
     wait_cycles(ENABLE_SETTLE + 4);
+    for (int n = 0; n < 6; n++) queue_plan(1, new_message(1, 0, 1, 2));
+    wait_cycles(40);
     reg_write_resp(reg_part(1, 0), 32'h0000_1500, resp);
     expect_resp(resp, RESP_SLVERR, "partition write while the ingress holds beats");
     reg_write_resp(REG_BIST_CTRL, 32'h1, resp);
