@@ -91,7 +91,7 @@ Plusargs                       Cycles  What it does
                                        ``axi_clk`` edge after an AXI reset alone, with
                                        ``test_mode`` at 0 and at 1. Then link credits
                                        counted from the 8th edge.
-``+test=config``               18,387  Partition windows on every port in two class
+``+test=config``               18,427  Partition windows on every port in two class
                                        orders (random sizes, windows written touching a
                                        neighbour, one beat into it, past the end of the
                                        buffer and below 3 beats) with traffic through
@@ -103,7 +103,8 @@ Plusargs                       Cycles  What it does
                                        spent on a disabled port, enables changed during
                                        traffic, an enable of every port while a beat
                                        arrives at the write edge, re-enable of a port
-                                       that holds beats,
+                                       that holds beats (with credits of another class
+                                       to return),
                                        table access under line-rate one-beat lookups,
                                        table reads on every port under lookups in most
                                        cycles, and table writes on every port whose wait
@@ -204,12 +205,15 @@ Credit latency                      From a cycle in which a class holds its whol
                                     with free slots comes within 4 cycles of ``bvalid``.
 Enable latency                      A PORT_ENABLE write is made at the second ``clk`` edge
                                     after the ``axi_clk`` edge that accepts it. On a port
-                                    that was disabled, receives no message and has nothing
-                                    in its buffer at the accept, the first credit of each
-                                    class with free slots is set exactly 3 edges after the
-                                    write edge, or exactly 2 with a beat on rx in the three
-                                    cycles up to it. Ports that may hold beats are left to
-                                    the bound above.
+                                    that was disabled and receives no message, the first
+                                    credit of each class with free slots is set exactly 3
+                                    edges after the write edge if its buffer was empty at
+                                    the accept, or exactly 2 with a beat on rx in the three
+                                    cycles up to the write edge. It is set exactly 2 edges
+                                    after it on a port that surely holds beats in its buffer
+                                    (more beats still to leave for one egress than the pool,
+                                    the pipeline and two more can take). Other ports are
+                                    left to the bound above.
 Pin to pin                          A message found uncontended (see below) is on tx within 8
                                     cycles of its header on rx.
 Resets                              ``P_rx_crd`` and ``P_tx_valid`` low from the first edge
@@ -293,8 +297,9 @@ also fail in the team's simulator. After the enable latency checker and the
 enables with a beat at the write edge were added, all eleven runs passed
 again in both simulators, ``config``, ``resets`` and ``mbist`` also with seeds
 2 to 5 in Verilator, and ``+m100`` fails ``config`` in both at the same edge.
-The eleven runs make 803 enable latency checks, 5 of them with a beat at the
-write edge.
+The eleven runs make 799 enable latency checks in Verilator, 6 of them on an
+ingress with work (in ``config``, a beat at the write edge on each port and
+one re-enable of ``l1`` with beats in its buffer).
 
 Each main checker was seen to fail on a bad input: a port-level wrapper around
 the RTL (outside the repository) delayed ``l1_rx_crd`` by 3 cycles (credit
@@ -407,7 +412,7 @@ Ingress slice-gate enable stuck on at ``l1``    Caught by the enable latency che
                                                 7,217 instead of 7,218). A table access on an idle
                                                 ``l1`` is likewise made one edge early, which the
                                                 checker does not time. The sign-off mutant check
-                                                catches it in ``idle``.
+                                                catches it too.
 =============================================== =====================================================
 
 tests/cases/mutant_survivors.patch adds the six mutants to a copy of rtl/
