@@ -12,6 +12,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/flow.mk
 -include tests/scan/scan.mk
+-include tests/axi_reset/axi_reset.mk
 -include scripts/xcheck/xcheck.mk
 -include scripts/power/power.mk
 
@@ -37,7 +38,7 @@ early-synth: $(SYNTH_DIR)/pfu.v
 # WHOLE SIGN-OFF
 # Rebuilds the layout to GDS and the hand-off views, runs the sign-off command
 # whole, then the project's own checks, whose open misses stand in signoff/pending.
-OWN_CHECKS ?= xcheck xcheck-bad xcheck-gates scan-final equivalence-final views-check gating-share power-ratios ir-map
+OWN_CHECKS ?= xcheck xcheck-bad xcheck-gates axi-reset-holdoff scan-final equivalence-final views-check gating-share power-ratios ir-map
 signoff: flow-gds flow-views
 	status=0; \
 	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/pfu || status=1; \

@@ -364,3 +364,17 @@ models run with ``make model``.
        same review; the fault case belongs to the link controller's error
        handling. Found while writing the bench checks of the egress pool.
      - ``single`` (pool entry walk), mutant record
+   * - 30
+     - A write or read whose ready is high when ``axi_rst_n`` falls is taken
+       at the next ``axi_clk`` edge, while the AXI side is in reset, and is
+       lost: no request reaches the core and no response follows. The
+       readies are registered and cleared only by the synchronized reset at
+       that edge, where the plan holds them off by the synchronizer's output
+       directly. The bench's AXI monitor starts at the second edge of an AXI
+       reset and does not see it.
+     - serious
+     - Open. The fix is to AND each AXI ready with the synchronizer's output
+       in ``pfu_axi_slave``, an RTL change that needs a new layout and a
+       whole sign-off run, and was found after the last one had started.
+     - ``make axi-reset-holdoff`` (fails on the design, passes on the
+       held-off model)
