@@ -87,6 +87,22 @@ credits arrive at the gated egresses, one every 30 to 70 cycles. The partial
 window starts 300 cycles after ``l0`` and ``fab`` begin to send to each other
 at line rate. Both are steady for their whole length.
 
+Results on the routed layout of run route-6 (``pfu_final.def`` and its SPEF,
+run power-5, the layout of the whole sign-off run signoff-5):
+
+============ ================= ========== ====================
+Run          Standard cells    Ratio      Limit
+============ ================= ========== ====================
+workload     74.40 mW          reference
+idle         4.70 mW           6.32%      at most 15%
+partial      34.62 mW          46.54%     at most 35%
+============ ================= ========== ====================
+
+Route-6 buffers every loaded port (2,771 port buffers against 2,566) and
+carries more hold buffers than route-4, which moved the partial ratio up by
+0.8 points. The breakdown below is that of route-4, on which the attempts
+were judged.
+
 Results on the routed layout of run route-4 (``pfu_final.def`` and its SPEF,
 run power-3):
 
@@ -217,8 +233,11 @@ Static IR drop
 
 * Current comes from the ``workload`` window's activity on the routed netlist
   with its SPEF, at the typical corner, and from the requirements' estimate for
-  the macros (1.1 mW per buffer macro and 0.4 mW per table macro). The macros
-  are read without their Liberty, so that the estimate is their whole power.
+  the macros (1.1 mW per buffer macro and 0.4 mW per table macro, set as
+  ``IR_MACRO_MW`` in ``scripts/power/power.mk``). The macros are read without
+  their Liberty, so that the estimate is their whole power. With
+  ``IR_MACRO_MW=liberty`` they are read with it instead, which is sign-off's
+  load, for the cross-check below.
 * Static drop is linear in current. To reach 1.25 times full-load power, each
   cell is given a user power of 0.25 times its own, which the analysis adds to
   the power it finds, and each macro 1.25 times its estimate. The drop reported
@@ -238,40 +257,59 @@ one 2 um bin a pixel, coloured by the worst drop in the bin.
 .. image:: images/pfu_ir_map.png
    :alt: Static IR drop of VDD and VSS at 1.25 times full load
 
-Results on the layout of run route-4 (run power-3), against those of the first
-grid (run power-2):
+Results on the layout of run route-6 (run power-5), against the earlier
+grids:
 
-============ =================== =================== ============
-Rail         First grid          Present grid        Limit
-============ =================== =================== ============
-VDD          106.0 mV (15.2%)    22.86 mV (3.27%)    21 mV (3%)
-VSS          53.8 mV (7.7%)      15.80 mV (2.26%)    21 mV (3%)
-============ =================== =================== ============
+============ =================== =================== =================== ============
+Rail         First grid          Rebuilt grid        Present grid        Limit
+             (power-2, route-3)  (power-3, route-4)  (power-5, route-6)
+============ =================== =================== =================== ============
+VDD          106.0 mV (15.2%)    22.86 mV (3.27%)    16.15 mV (2.31%)    21 mV (3%)
+VSS          53.8 mV (7.7%)      15.80 mV (2.26%)    14.23 mV (2.03%)    21 mV (3%)
+============ =================== =================== =================== ============
 
-The grid was rebuilt after the first figures (see the design review, row 22):
-each bump now feeds the two straps of its net under its pad, M8 and M9 are
-2 um wide at a 6.25 um pair pitch, and M6 is at twice its density. VSS now
-meets its limit, and VDD misses by 1.9 mV. The map shows where:
+Both rails now pass with a margin of about 0.7 points. The present grid adds
+three things to the rebuilt one (runs/grid_strengthening.rst): short M5
+straps over the channel rows that ended up to 4.5 um from a strap of their
+net, one more M6 and M7 strap at each core edge for the net that lay half a
+pitch further in, and M5 straps at 1.08 um over the table macros. The worst
+pins are now at the top rows of the north band far from the bumps (VDD, at
+x = 247 um) and in the macro row's channel mouths (VSS), with no hot spot
+standing out in the map.
 
-* The worst VDD pins sit at the east end of the rows in the channel between
-  the ``l1`` and ``l2`` buffer macros (x = 94 to 104 um), under the ``l1``
-  table macro. The nearest VDD strap on M5 there is 4.5 um from the row ends,
-  so their current runs that far along the M1 and M2 rails. A wider M7 or a
-  larger halo for the macro grid did not move it in the grid trials.
-* The north-east corner reads about 17 mV, since it lies 30 um or more from
-  the nearest bump of each rail.
+Sign-off's drop check takes each SRAM's power from its Liberty view, 8.2 mW
+for a buffer macro and 4.2 mW for a table macro at full load, 187 mW of the
+262 mW it counts, against 24 mW for the requirements' estimates. It cannot
+take the estimate as a macro's whole power, so its figures are well above the
+requirement's load, and its two drop rows stay open as a fault of the command.
+On route-6 it reads 4.64% on VDD and 4.27% on VSS against 2.4% (run
+signoff-5), worst at the ``fab`` table macro for VDD and at a ``fab`` buffer
+macro for VSS. The present grid took these from 5.27% and 7.37% on route-4.
 
-M5 straps at twice the density removed the channel hot spot in the trials, but
-their via stacks cost the grant loop 28 ps of setup at global route (run
-record Power grid rework). The next step to try is a pair of M5 straps at the
-row ends of each channel beside a macro, which would add no via stacks in the
-open core.
+The map stands in for sign-off, so it was run once at sign-off's own load on
+the same layout: the macros read with their Liberty (``IR_MACRO_MW=liberty``),
+at 1.0 times, with the same sheet and cut resistances:
 
-Sign-off's drop check uses each SRAM's Liberty power plus the estimate (about
-187 mW for the macros), and reads 5.77% on VDD and 8.07% on VSS at 1.0 times
-(run signoff-3), against 2.4%, both at the ``fab`` slice's table macro at the
-east edge. At the requirements' SRAM power the same grid reads 3.27% and
-2.26% at 1.25 times.
+========================= ================ ================ ================
+Run on route-6            Load             VDD              VSS
+========================= ================ ================ ================
+sign-off (signoff-5)      262.0 mW         4.64%            4.27%
+own map (ir-xcheck-6)     259.4 mW         4.21%            3.88%
+own map's solve with      262.0 mW         4.63%            4.27%
+sign-off's per-cell load
+(ir-xcheck-6b)
+========================= ================ ================ ================
+
+The map reads 9% of the figure below sign-off at the same worst pins. Its own
+load is within 1% of sign-off's in total (cells 74.4 mW both, macros 185.0
+against 187.1 mW), but comes from the bench's gate-level ``workload`` window
+at the typical corner rather than from sign-off's own activity run. With
+sign-off's per-cell powers given to the map's own solve (the same DEF, feed
+points and resistances), it matches sign-off to 0.01 points. So the map's grid
+model and feed are the same as sign-off's, and the difference lies in how the
+two activity runs spread the load over the cells near the worst pins. We keep
+the map's load, which is the one the requirement names, and read its margin
+(2.31% against 3%) with this difference in mind.
 
 Clock-pin slew
 --------------

@@ -29,3 +29,8 @@ partial-2,8d17c34,final,16.60,0,8.24,7,0,13775,attempt 2 (patch 0002 on 0001): s
 partial-3,1591197,final,9.99,0,7.79,4,0,13490,attempt 3 (patch 0003 on 0002): rx gate and pin flops at the branch points; global route setup 6.37 ps; standard cells 74.08 mW full load; idle 2.72%; partial 45.60%; not kept
 signoff-4,1a7eb99,sign-off,,,,9,0,,make signoff on a clean checkout of route-5; stopped after 45 minutes: electrical failed (fab_rx_valid and rst_n met logic with no port buffer); ir 4.64%/4.28% (tool rows); all other finished checks passed
 route-6,92764be,final,14.59,0,6.11,8,0,,every loaded port buffered; mouth rows kept empty; channel strap fixes from the review
+power-5,92764be,own power scripts,,,,,,,route-6 layout (SAIF files from the signoff-5 checkout's gate-level bench); standard cells 74.40 mW full load; idle 6.32%; partial 46.54%; gated flops 97.21%; SLVT 24.61%
+power-5-ir,92764be,own IR map,,,,,,,route-6 layout at 1.25x full load with the SRAM estimates: 16.15 mV VDD (2.31%) and 14.23 mV VSS (2.03%)
+ir-xcheck-6,92764be,own IR map,,,,,,,route-6 layout at sign-off's load (macros' Liberty power; 1.0x): 259.4 mW; 4.21% VDD and 3.88% VSS against sign-off's 4.64% and 4.27% (signoff-5)
+ir-xcheck-6b,92764be,IR diagnostic,,,,,,,the own map's solve on route-6 with sign-off's per-cell powers (262.0 mW): 4.63% VDD and 4.27% VSS; the difference lies in the load's spread; scratch script not kept
+mutants-6,3a5df62,sign-off mutants,,,,,,,signoff run --only mutants after the exact enable latency check: 29 of 30 and 20 of 20 in control; survivor 11 proved equal by SBY
