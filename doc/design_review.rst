@@ -289,15 +289,16 @@ models run with ``make model``.
        fault in the map would pass the requirement unseen. On the route-4
        layout, at sign-off's own load (the macros' Liberty power, 1.0 times,
        the same sheet and cut resistances), the map read 4.84% on VDD and
-       6.93% on VSS where sign-off read 5.27% and 7.37%, at the same pin.
+       6.93% on VSS where sign-off read 5.27% and 7.37%, at the same pins,
+       and on route-6 4.21% and 3.88% against 4.64% and 4.27%.
      - minor
-     - The map's load was 259.2 mW against sign-off's 261.5 mW, and its
-       activity comes from the gate-level ``workload`` window at the typical
-       corner rather than from sign-off's own run. The difference of 6 to 8%
-       of the figure is of the size of the per-macro power difference at the
-       worst pin, and the map reads lower, so it is not conservative by that
-       much. The requirement's margin (the map must read 2.7% or less against
-       3%) covers it (Cantan-PFU power, IR drop and clock gating, Static IR
+     - The totals agree within 1%. Given sign-off's per-cell powers, the
+       map's own solve reads 4.63% and 4.27% on route-6, equal to sign-off,
+       so its grid model, feed points and resistances are sound, and the 9%
+       lies in how the bench's gate-level window spreads the load over the
+       cells near the worst pins. The map keeps the load that the
+       requirement names, and its margin (2.31% against 3%) covers the
+       difference (Cantan-PFU power, IR drop and clock gating, Static IR
        drop).
      - ``make ir-map IR_MACRO_MW=liberty IR_SCALE=1.0`` against sign-off
        ``ir`` on the same layout

@@ -126,8 +126,9 @@ enables it through ``PORT_ENABLE``, because the routing tables are not reset.
 The first enable returns the partition size of each class (22, 21 and 21
 after reset), one credit per class per cycle on ``P_rx_crd``, starting no
 later than 4 ``clk`` cycles after ``s_axi_bvalid`` of the enable write rises.
-A link controller therefore sees its first credit only after software has
-enabled the port.
+Cantan-PFU interface (Credits) gives the exact edge, counted from the edge that
+writes the register. A link controller therefore sees its first credit only
+after software has enabled the port.
 
 After a disable and a new enable, a link controller keeps the credits that it
 holds, since the block returns only those that it has not advertised. The
@@ -310,20 +311,29 @@ no simulation models, and no supply ports.
 Open misses
 -----------
 
-The block is not signed off. These misses stand at present, and the figures
-will be replaced by those of the final sign-off run:
+The block is not signed off. These misses stand on layout route-6, whose
+whole sign-off run is signoff-5:
 
-================================= ===================== ============== ============
-Target                            Result                Limit          Run
-================================= ===================== ============== ============
-static IR drop, VDD, 1.25 times   3.27%                 3%             power-3
-sign-off's IR drop, VDD and VSS   5.77% and 8.07%       2.4%           signoff-3
-partial-load power ratio          45.7%                 35%            power-3
-================================= ===================== ============== ============
+===================================== ===================== ============== =============
+Target                                Result                Limit          Run
+===================================== ===================== ============== =============
+sign-off's IR drop, VDD and VSS       4.64% and 4.27%       2.4%           signoff-5
+partial-load power ratio              46.5%                 35%            power-5
+AXI readies in the cycle of an AXI    taken, 6 of 6 cases   none taken     make
+reset                                                                      axi-reset-holdoff
+global route overflow                 8 tracks              none           route-6
+===================================== ===================== ============== =============
 
-Sign-off's drop is at its own macro load (above), and the partial-load ratio
-misses because two of five ports at line rate already move 40% of the beats
-(Cantan-PFU design specification, Power).
+Sign-off's drop is taken at the SRAMs' Liberty power, 187 of its 262 mW,
+where the requirements give 24 mW, and the own IR map at the requirements'
+load passes on both rails (2.31% and 2.03% against 3% at 1.25 times, run
+power-5-ir). The partial-load ratio misses because two of five ports at line
+rate already move 40% of the beats (Cantan-PFU design specification, Power).
+A write or read whose ready is high when ``axi_rst_n`` falls is taken at the
+next ``axi_clk`` edge and lost, so the host must not start an AXI reset in the
+middle of a transfer until the AXI readies are held off by the reset
+synchronizer (Cantan-PFU design review, row 30). Detailed routing is clean
+despite the global route overflow.
 
 Hand-off views
 --------------
