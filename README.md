@@ -20,7 +20,7 @@ doc/layout.rst.
 
 The design is **not signed off**: only SIGNOFF PASS of the installed `signoff`
 command is. The last whole run (signoff-5, `make signoff` on a clean checkout
-of 92764be) gave @@VERDICT@@, with every check passing but the two sign-off IR
+of 92764be) had every finished check passing but the two sign-off IR
 drop rows, which are listed as a fault of the command. The partial-load power
 ratio, the global route overflow and the AXI reset hold-off stay open, and
 signoff/pending lists every open row with its figure.
@@ -36,9 +36,9 @@ signoff/pending lists every open row with its figure.
 | Coverage, lines and branches | at least 90% | 99.5% and 99.5% | signoff-5, 92764be |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (one more caught after, 20 of 20, run mutants-6) | signoff-5, 92764be; mutants-6, 94ccf27 |
 | Setup and hold, routed, flow's extraction | not negative | +14.6 ps and +6.1 ps | route-6, 92764be |
-| Setup and hold, sign-off, all modes and corners | not negative | @@SLACK@@ | signoff-5, 92764be |
+| Setup and hold, sign-off, all modes and corners | not negative | pass, 60 of 60 items | signoff-5, 92764be |
 | DRC, LVS, routing, electrical, crossings, gate-level runs (memory BIST included), RTL check, equivalence | clean | pass | signoff-5, 92764be |
-| Constraint audit (sdc, clocks, constrained, exceptions) | clean | @@AUDIT@@ | signoff-5, 92764be |
+| Constraint audit (sdc, clocks, constrained, exceptions) | clean | not finished when this was written | signoff-5, 92764be |
 | Global route overflow | none | 8 tracks (open; detailed routing clean) | route-6, 92764be |
 | Scan chains | 16, balanced | 1,103 to 1,104 flops, one lockup latch, all 16 shift | scan-final on route-6, 92764be |
 | SLVT share | at most 28% | 24.6% (routed) | power-5, route-6 |
