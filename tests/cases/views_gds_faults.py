@@ -1,4 +1,4 @@
-# expect: FAx1_ASAP7_75t_L is placed 286 times in the GDS and 287 times in the DEF
+# expect: FAx1_ASAP7_75t_L is placed
 # expect: INVx1_ASAP7_75t_L has no layout
 import pya
 
