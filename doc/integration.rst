@@ -9,9 +9,11 @@ VSS bumps on M9. These notes give what the chip team needs to place, clock,
 reset, power and test the block. What the ports carry and what the registers
 do is specified in Cantan-PFU interface, and we do not repeat it here.
 
-Unless a figure names another run, the figures below come from run views-1:
-``make views`` and ``make views-check`` on the routed layout of run route-4,
-the layout that run signoff-3 checked in full, with IR drop open.
+Unless a figure names another run, the figures below come from run views-2:
+``make views`` and ``make views-check`` on the routed layout of run route-6,
+the layout of the whole sign-off run signoff-5. The insertion delays and the
+pin pitches were read in run views-1 on route-4, whose clock tree and pins
+were built by the same scripts.
 
 Pins
 ----
@@ -166,17 +168,16 @@ each group of ports:
 ======================== ================ ================ ================
 Ports, setup / hold      slow             typical          fast
 ======================== ================ ================ ================
-links, inputs            +97.7 / +93.6    +170.7 / +62.6   +211.7 / +48.5
-links, outputs           +102.7 / +93.2   +180.2 / +63.1   +225.3 / +46.7
-fabric, inputs           +109.3 / +88.9   +167.8 / +60.3   +197.3 / +49.2
-fabric, outputs          +107.0 / +105.1  +162.8 / +73.4   +191.3 / +55.7
-AXI, inputs              +432.1 / +60.7   +497.0 / +42.2   +530.5 / +29.0
-AXI, outputs             +455.6 / +103.7  +517.5 / +69.7   +551.8 / +50.6
+links, inputs            +80.5 / +80.7    +156.4 / +54.6   +196.8 / +44.6
+links, outputs           +109.9 / +102.3  +186.0 / +67.9   +228.5 / +48.2
+fabric, inputs           +120.1 / +89.4   +166.8 / +62.4   +195.0 / +48.0
+fabric, outputs          +96.7 / +107.1   +155.1 / +75.9   +183.1 / +58.1
+AXI, inputs              +440.1 / +63.3   +501.9 / +42.8   +536.3 / +27.3
+AXI, outputs             +421.5 / +108.5  +491.2 / +74.2   +531.0 / +54.8
 ======================== ================ ================ ================
 
-Slack is in ps. Sign-off times the same budgets on the flat layout in every
-mode and corner, and passed with a worst setup slack of +17.2 ps and a worst
-hold slack of +8.5 ps over the whole block (run signoff-3). Eleven inputs
+Slack is in ps, from run views-2 (the views of route-6). Sign-off times the
+same budgets on the flat layout in every mode and corner (run signoff-5). Eleven inputs
 (``s_axi_wdata[31:21]``) are read by no register and nine outputs
 (``s_axi_bresp[0]``, ``s_axi_rresp[0]``, ``s_axi_rdata[31:25]``) are tied, so
 they have no timing arc.
@@ -379,8 +380,8 @@ The constraints are the project's per-mode SDC files written out on the
 final layout, so that the port budgets name the register that stands for the
 mean clock arrival and no helper script is needed to read them.
 
-In run views-1 every view passed its check and every bad input failed its
-check with the expected messages:
+In runs views-1 and views-2 every view passed its check and every bad input
+failed its check with the expected messages:
 
 =============================== ====================================================
 Bad input                       Failure
