@@ -377,5 +377,9 @@ models run with ``make model``.
      - Open. The fix is to AND each AXI ready with the synchronizer's output
        in ``pfu_axi_slave``, an RTL change that needs a new layout and a
        whole sign-off run, and was found after the last one had started.
+       Until then the specification and the interface describe the intended
+       AXI side, which differs from the RTL: the AXI slave has no reset
+       pipeline or hold-off chain of its own, and its readies and valids
+       drop at the first ``axi_clk`` edge of the reset, not at once.
      - ``make axi-reset-holdoff`` (fails on the design, passes on the
        held-off model)
