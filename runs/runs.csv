@@ -33,5 +33,5 @@ power-5,92764be,own power scripts,,,,,,,route-6 layout (SAIF files from the sign
 power-5-ir,92764be,own IR map,,,,,,,route-6 layout at 1.25x full load with the SRAM estimates: 16.15 mV VDD (2.31%) and 14.23 mV VSS (2.03%)
 ir-xcheck-6,92764be,own IR map,,,,,,,route-6 layout at sign-off's load (macros' Liberty power; 1.0x): 259.4 mW; 4.21% VDD and 3.88% VSS against sign-off's 4.64% and 4.27% (signoff-5)
 ir-xcheck-6b,92764be,IR diagnostic,,,,,,,the own map's solve on route-6 with sign-off's per-cell powers (262.0 mW): 4.63% VDD and 4.27% VSS; the difference lies in the load's spread; scratch script not kept
-mutants-6,3a5df62,sign-off mutants,,,,,,,signoff run --only mutants after the exact enable latency check: 29 of 30 and 20 of 20 in control; survivor 11 proved equal by SBY
+mutants-6,94ccf27,sign-off mutants,,,,,,,signoff run --only mutants after the exact enable latency check: 29 of 30 and 20 of 20 in control; survivor 11 proved equal by SBY
 views-2,c7a9cfa,hand-off views,,,,,,,make views and views-check on the route-6 layout: 18 checks pass; 7 bad-input cases fail as they must after the GDS case stopped naming layout-dependent counts

@@ -20,8 +20,8 @@ doc/layout.rst.
 
 The design is **not signed off**: only SIGNOFF PASS of the installed `signoff`
 command is. The last whole run (signoff-5, `make signoff` on a clean checkout
-of 92764be) had every finished check passing but the two sign-off IR
-drop rows, which are listed as a fault of the command. The partial-load power
+of 92764be) gave SIGNOFF OPEN, with every check passing but the two sign-off
+IR drop rows, which are listed as a fault of the command. The partial-load power
 ratio, the global route overflow and the AXI reset hold-off stay open, and
 signoff/pending lists every open row with its figure.
 
@@ -31,14 +31,14 @@ signoff/pending lists every open row with its figure.
 |---|---|---|---|
 | Line rate in `workload` | at least 99.5% | 99.98% | signoff-5, 92764be |
 | Pin to pin, uncontended | at most 8 cycles | 7 / 7 / 8 cycles for 1 / 2 / 3 beats | bench, 94d1e8c |
-| Cells | about 57,000 planned (corrected at trial synthesis, runs synth-p7 and synth-p3), at most 114,000 | 56,290 at `POOL_ENTRIES` 7 | signoff-5, 92764be |
+| Cells | about 57,000 planned (corrected at trial synthesis, runs synth-p7 and synth-p3), at most 114,000 | 56,499 synthesized at `POOL_ENTRIES` 7 (56,290 without buffers and ties) | signoff-5, 92764be |
 | Outline | at most 26,700 um2 | 26,650 um2 (258.39 x 103.14 um) | signoff-5, 92764be |
 | Coverage, lines and branches | at least 90% | 99.5% and 99.5% | signoff-5, 92764be |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (one more caught after, 20 of 20, run mutants-6) | signoff-5, 92764be; mutants-6, 94ccf27 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; 29 of 30 and 20 of 20 with the exact enable latency check | signoff-5, 92764be; mutants-6 |
 | Setup and hold, routed, flow's extraction | not negative | +14.6 ps and +6.1 ps | route-6, 92764be |
-| Setup and hold, sign-off, all modes and corners | not negative | pass, 60 of 60 items | signoff-5, 92764be |
+| Setup and hold, sign-off, all modes and corners | not negative | +22.0 ps (slow) and +8.0 ps (fast) | signoff-5, 92764be |
 | DRC, LVS, routing, electrical, crossings, gate-level runs (memory BIST included), RTL check, equivalence | clean | pass | signoff-5, 92764be |
-| Constraint audit (sdc, clocks, constrained, exceptions) | clean | not finished when this was written | signoff-5, 92764be |
+| Constraint audit (sdc, clocks, constrained, exceptions) | clean | pass | signoff-5, 92764be |
 | Global route overflow | none | 8 tracks (open; detailed routing clean) | route-6, 92764be |
 | Scan chains | 16, balanced | 1,103 to 1,104 flops, one lockup latch, all 16 shift | scan-final on route-6, 92764be |
 | SLVT share | at most 28% | 24.6% (routed) | power-5, route-6 |
@@ -47,6 +47,12 @@ signoff/pending lists every open row with its figure.
 | Partial-load power ratio | at most 35% | 46.5% (open; 45.4% at best in three attempts) | power-5, route-6 |
 | Static IR drop at 1.25 times full load, SRAMs at the requirements' estimate | at most 3% | 2.31% VDD, 2.03% VSS | power-5, route-6 |
 | Static IR drop, sign-off's load (SRAM Liberty power) | at most 2.4% | 4.64% VDD, 4.27% VSS (open, a fault of the command) | signoff-5, 92764be |
+
+Memory BIST on the final netlist: sign-off's gate-level check ran the bench's
+`mbist` run (March C- over all 25 macros) and `mbist_fault` run (one bit of an
+`l2` buffer macro stuck, which BIST must find) on the routed netlist of
+route-6, from three random starts and from all ones, and both passed (run
+signoff-5), as did every other run there and on the synthesized netlist.
 
 Power of the three bench runs on route-6 (standard cells at the typical
 corner, run power-5): `workload` 74.40 mW, `idle` 4.70 mW, `partial`
