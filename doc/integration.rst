@@ -222,9 +222,9 @@ Macro                        Count  Each           Total
 ``fakeram7_64x21``           5      0.4 mW         2 mW
 ============================ ====== ============== ============
 
-Standard cells draw 74.2 mW at full load at the typical corner (run power-3).
-Sign-off's own power check counts the macros by their Liberty power plus the
-estimate, 187.1 mW of 261.5 mW in all (run signoff-3).
+Standard cells draw 74.4 mW at full load at the typical corner (run power-5).
+Sign-off's own power check counts the macros by their Liberty power, 187 mW of
+262.0 mW in all (run signoff-5), well above the estimates.
 
 IR drop budget
 ~~~~~~~~~~~~~~
@@ -239,19 +239,20 @@ levels: the chip's share is what the block leaves.
 ================ ==================== ==================== ====================
 Rail             Block, 1.25 times    Limit                Run
 ================ ==================== ==================== ====================
-VDD              22.86 mV (3.27%)     21 mV (3%)           power-3
-VSS              15.80 mV (2.26%)     21 mV (3%)           power-3
+VDD              16.15 mV (2.31%)     21 mV (3%)           power-5-ir
+VSS              14.23 mV (2.03%)     21 mV (3%)           power-5-ir
 ================ ==================== ==================== ====================
 
-VDD already takes more than the whole limit, so at present nothing is left for
-the chip on that rail (see Open misses).
+The block takes 2.31% of VDD and 2.03% of VSS, so the chip's grid and
+package have 0.69 and 0.97 points of the 3% left on the two rails. The worst
+VDD pins are the top rows of the north band, farthest from the bumps.
 
 Scan
 ----
 
 Every flop outside the two reset synchronizers is a scan flop, in 16 chains
 from ``scan_in[c]`` to ``scan_out[c]``, of 1,103 to 1,104 flops each (run
-route-4). One chain starts with the ``axi_clk`` flops and passes to the
+signoff-5, scan-final on route-6). One chain starts with the ``axi_clk`` flops and passes to the
 ``clk`` flops through one lockup latch. The scan flop has an inverting output
 only, so a chain with an odd number of flops delivers its input inverted.
 
@@ -303,7 +304,7 @@ Address      Register         Access  Fields
 Sign-off times BIST in its own mode (``mbist``) at the functional clocks. The
 bench's gate-level runs, ``mbist`` among them and ``mbist_fault`` with one
 stuck bit that BIST_FAIL must report, run on the routed netlist in sign-off's
-gatesim check, which passed in run signoff-3. Sign-off writes that netlist
+gatesim check, which passed in run signoff-5. Sign-off writes that netlist
 from the final DEF itself. The netlist for gate-level runs outside sign-off,
 the chip's included, is the simulation netlist of the views, ``pfu.v``,
 written from the same final layout: it has no taps, fill or decap, which have
