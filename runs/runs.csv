@@ -35,3 +35,4 @@ ir-xcheck-6,92764be,own IR map,,,,,,,route-6 layout at sign-off's load (macros' 
 ir-xcheck-6b,92764be,IR diagnostic,,,,,,,the own map's solve on route-6 with sign-off's per-cell powers (262.0 mW): 4.63% VDD and 4.27% VSS; the difference lies in the load's spread; scratch script not kept
 mutants-6,94ccf27,sign-off mutants,,,,,,,signoff run --only mutants after the exact enable latency check: 29 of 30 and 20 of 20 in control; survivor 11 proved equal by SBY
 views-2,c7a9cfa,hand-off views,,,,,,,make views and views-check on the route-6 layout: 18 checks pass; 7 bad-input cases fail as they must after the GDS case stopped naming layout-dependent counts
+signoff-5,92764be,sign-off,22.0,0,8.0,8,0,13383,make signoff on a clean checkout of route-6: SIGNOFF OPEN with only ir open (4.64%/4.27%; tool rows); constraint audit passes; own checks 7 pass; power-ratios open; views-check failed on a stale fault-case count (fixed in c7a9cfa)
