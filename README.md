@@ -75,7 +75,7 @@ RTL on their own layouts only and are kept as patches in runs/.
   review, row 30). The fix is an RTL change that needs a new layout and a
   whole sign-off run.
 - Sign-off's drop check takes each SRAM's power from its Liberty view (187 of
-  the 261 mW it counts at full load) and cannot take the requirements'
+  the 262 mW it counts at full load) and cannot take the requirements'
   estimate as a macro's whole power, so it reads 4.64% and 4.27% against 2.4%.
   The own IR map stands in and passes at the requirements' load (2.31% and
   2.03% against 3%). At sign-off's load the map reads 4.21% and 3.88% on the
@@ -92,6 +92,9 @@ RTL on their own layouts only and are kept as patches in runs/.
   survives in sign-off, which could not decide it in its time; an SBY proof
   shows it changes no output for any reset of the specified length
   (doc/verification.rst).
+- No release has been cut. Hand-off views are built and checked from the
+  final layout (`make views`, `make views-check`; doc/integration.rst), but
+  release 1.0 waits for the AXI reset fix and a new whole sign-off run.
 
 ## Building
 
