@@ -87,9 +87,10 @@ module pfu_axi_slave (
     end
   end
 
-  // A core reset seen in the ready cycle takes ready away, so nothing is taken
-  assign write_taken = write_accept_q && core_up_q;
-  assign read_taken = read_accept_q && core_up_q;
+  // A core reset seen in the ready cycle takes ready away, so nothing is
+  // taken; an AXI reset does the same
+  assign write_taken = write_accept_q && core_up_q && axi_rst_n;
+  assign read_taken = read_accept_q && core_up_q && axi_rst_n;
   assign strobe_error = s_axi_wstrb != 4'hF;
 
   always_ff @(posedge axi_clk) begin
@@ -166,13 +167,16 @@ module pfu_axi_slave (
   end
 
   // OUTPUTS
-  // Readies drop with the core reset view, and valids hold through it
-  assign s_axi_awready = write_accept_q && core_up_q;
-  assign s_axi_wready = write_accept_q && core_up_q;
-  assign s_axi_arready = read_accept_q && core_up_q;
-  assign s_axi_bvalid = bvalid_q;
+  // Readies drop with the core reset view, and valids hold through it. The
+  // AXI reset is the synchronizer's output, which falls at once with
+  // axi_rst_n: it holds every ready and valid low from then on, so that no
+  // handshake happens at the edge where the flops above take their reset.
+  assign s_axi_awready = write_accept_q && core_up_q && axi_rst_n;
+  assign s_axi_wready = write_accept_q && core_up_q && axi_rst_n;
+  assign s_axi_arready = read_accept_q && core_up_q && axi_rst_n;
+  assign s_axi_bvalid = bvalid_q && axi_rst_n;
   assign s_axi_bresp = {resp_err_q, 1'b0};
-  assign s_axi_rvalid = rvalid_q;
+  assign s_axi_rvalid = rvalid_q && axi_rst_n;
   assign s_axi_rresp = {resp_err_q, 1'b0};
   assign s_axi_rdata = {{(32 - READ_BITS){1'b0}}, rdata_q};
 
