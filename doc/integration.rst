@@ -331,10 +331,7 @@ where the requirements give 24 mW, and the own IR map at the requirements'
 load passes on both rails (2.31% and 2.03% against 3% at 1.25 times, run
 power-5-ir). The partial-load ratio misses because two of five ports at line
 rate already move 40% of the beats (Cantan-PFU design specification, Power).
-A write or read whose ready is high when ``axi_rst_n`` falls is taken at the
-next ``axi_clk`` edge and lost, so the host must not start an AXI reset in the
-middle of a transfer until the AXI readies are held off by the reset
-synchronizer (Cantan-PFU design review, row 30). Detailed routing is clean
+Detailed routing is clean
 despite the global route overflow.
 
 Hand-off views

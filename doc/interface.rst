@@ -520,8 +520,9 @@ AXI reset (``axi_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Ends the transfer in flight without a response: all AXI ``ready`` and
-  ``valid`` outputs are low from the first ``axi_clk`` edge after
-  ``axi_rst_n`` falls until release.
+  ``valid`` outputs fall with ``axi_rst_n``, without waiting for an
+  ``axi_clk`` edge, and stay low until release. A transfer whose ready is
+  high when ``axi_rst_n`` falls is therefore not taken.
 * The configuration lives in the core domain and is kept. A core access that
   was already started completes, and its answer is discarded; one that was
   not started is cancelled.

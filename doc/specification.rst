@@ -469,23 +469,27 @@ Resets
 ------
 
 What each reset does at the pins is given in Cantan-PFU interface, Resets.
-Internally, both resets work the same way:
+Both resets enter a ``pfu_reset_sync`` on their own clock (asynchronous
+assertion, release after two edges, bypassed by ``test_mode``). Behind it the
+two domains differ.
 
-* ``rst_n`` and ``axi_rst_n`` each enter a ``pfu_reset_sync`` on their own
-  clock (asynchronous assertion, release after two edges, bypassed by
-  ``test_mode``);
-* behind it a two-stage pipeline of plain flops (one beside the synchronizer,
-  one at the root of each unit) carries a synchronous reset, because the
-  ASAP7 scan flops have no asynchronous reset;
-* a hold-off per domain is asserted directly by the synchronizer output and
-  released by a five-flop chain, so it ends only after the pipelined reset
-  has ended everywhere.
+* In the core domain a two-stage pipeline of plain flops (one beside the
+  synchronizer, one at the root of each unit) carries a synchronous reset,
+  because the ASAP7 scan flops have no asynchronous reset and the core's
+  reset reaches some 17,000 flops. A hold-off is asserted directly by the
+  synchronizer output and released by a five-flop chain, so it ends only
+  after the pipelined reset has ended everywhere.
+* The AXI slave holds about a hundred flops, so the synchronizer output
+  resets them directly at the next ``axi_clk`` edge, with no pipeline. The
+  same output is ANDed into every AXI ``ready`` and ``valid`` output, so
+  these fall with ``axi_rst_n`` and no handshake happens at the edge where
+  the flops take their reset. On release the readies rise only once a valid
+  has been seen, one edge after the flops leave reset.
 
 The core hold-off forces ``P_rx_crd`` and ``P_tx_valid`` low after their
-registers and blocks the capture of rx beats and ``P_tx_crd``. The AXI hold-off
-forces every AXI ``ready`` and ``valid`` output low. Signals between the
-domains (``req``, ``ack`` and the core reset seen by the AXI side) are cleared
-by the pipelined reset only, so the other domain never samples an
+registers and blocks the capture of rx beats and ``P_tx_crd``. Signals
+between the domains (``req``, ``ack`` and the core reset seen by the AXI side)
+are cleared by synchronous resets only, so the other domain never samples an
 asynchronous edge.
 
 The AXI side sees the core reset as the csr's own pipelined reset, a ``clk``
@@ -540,12 +544,11 @@ csr, still in reset, sees ``req`` low                                 7
 Step                                                                  Edge
 ===================================================================== =====
 synchronizer output low, AXI ``ready`` and ``valid`` low at once      0
-pipelined reset at every AXI flop, ``req`` low                        2
-csr sees ``req`` low at its next ``clk`` edge                         3
-gated AXI flops (enable register, then gate) take their reset         4
+every AXI flop takes its reset, ``req`` low                           1
+csr sees ``req`` low at its next ``clk`` edge                         2
 ===================================================================== =====
 
-The longest chains are 7 ``clk`` and 4 ``axi_clk`` edges. We specify
+The longest chains are 7 ``clk`` and 2 ``axi_clk`` edges. We specify
 16 ``clk`` and 8 ``axi_clk`` cycles, at least twice each chain, so that a
 third pipeline stage added in the layout does not eat the margin. Both are
 10.7 ns, so one reset pulse from the die serves both domains.
