@@ -37,7 +37,10 @@ set strap_clearance 0.048                ;# kept between a pin's track and a sup
 # MACROS
 set macro_halo 0.54
 set north_band_share 0.36                ;# core height above the macro row
-set channel_shares {0.34 0.34 0.32}     ;# spare width of a slice given to the two buffer channels and the table channel
+# Spare width of a slice given to the two buffer channels and the table
+# channel. Global route overflowed at the mouths of the B channels of l1 and
+# l2, so B takes width from the table channel, which has pins on one side.
+set channel_shares {0.34 0.40 0.26}
 set channel_min_width 2.7
 set pair_gap 0.054                       ;# added between the backs of banks 2 and 1, past the M1 to M3 spacing
 
