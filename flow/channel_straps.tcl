@@ -1,6 +1,7 @@
 # Rows beside a macro end in its keep-out, and a row in a channel can end
 # 4.5 um from the nearest M5 strap of its net, fed through the thin M2 rail
-# alone. Where a rail end lies further than channel_strap_reach from such a
+# alone. Rows at the core's east and west edges are held to the same reach,
+# which the edge straps on M5 meet. Where a rail end lies further than channel_strap_reach from such a
 # strap, a short M5 strap of that net is drawn: one across the middle of a
 # row piece short enough for it to reach both ends, else one at each end.
 # Each has the grid's own via stacks down to every rail of its net that it
@@ -13,7 +14,6 @@ set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round($channel_strap_reach * $dbu)}]
 set strap_width [expr {round([dict get $straps M5 width] * $dbu)}]
 set strap_step [expr {round($channel_strap_step * $dbu)}]
-set edge_margin [expr {round(1.0 * $dbu)}]
 
 proc layer_boxes {net layer} {
     set boxes {}
@@ -71,17 +71,20 @@ set taken [concat [layer_boxes [$block findNet VDD] M5] [layer_boxes [$block fin
 # A strap goes to its place (a row end or a row piece's middle, VDD on the
 # west of VSS there), or further in, a step at a time, while a strap of
 # either net is in the way.
+proc strap_free {x y0 y1} {
+    set x0 [expr {$x - $::strap_width / 2 - $::clearance}]
+    set x1 [expr {$x + $::strap_width / 2 + $::clearance}]
+    foreach box $::taken {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx1 > $x0 && $bx0 < $x1 && $by1 > $y0 && $by0 < $y1} { return 0 }
+    }
+    return 1
+}
+
 proc free_position {place direction y0 y1} {
     for {set step 0} {$step < 6} {incr step} {
         set x [expr {$place + $direction * $step * $::strap_step}]
-        set x0 [expr {$x - $::strap_width / 2 - $::clearance}]
-        set x1 [expr {$x + $::strap_width / 2 + $::clearance}]
-        set free 1
-        foreach box $::taken {
-            lassign $box bx0 by0 bx1 by1
-            if {$bx1 > $x0 && $bx0 < $x1 && $by1 > $y0 && $by0 < $y1} { set free 0; break }
-        }
-        if {$free} { return $x }
+        if {[strap_free $x $y0 $y1]} { return $x }
     }
     fail [format "no room for a channel strap near x %.3f um" [expr {double($place) / $::dbu}]]
 }
@@ -118,7 +121,6 @@ foreach net_name {VDD VSS} {
         }
         set short {}
         foreach end [list $x0 $x1] direction {1 -1} {
-            if {$end < [$core xMin] + $edge_margin || $end > [$core xMax] - $edge_margin} continue
             set nearest ""
             foreach centre $centres {
                 set distance [expr {abs($centre - $end)}]
@@ -175,6 +177,7 @@ foreach net_name {VDD VSS} {
                 if {$y0 > $sy0 && $y0 < $sy1} { set y0 $sy0 }
                 if {$y1 > $sy0 && $y1 < $sy1} { set y1 $sy1 }
             }
+
             odb::dbSBox_create $swire $m5_layer $x0 $y0 $x1 $y1 STRIPE
             lappend taken [list $x0 $y0 $x1 $y1]
             incr added_straps

@@ -160,3 +160,71 @@ proc summarize_paths {from to} {
     close $input
     close $output
 }
+
+# The extra strap of each net at the core edges of M5, M6 and M7, as layer,
+# net and offset from the core origin. The pin placement keeps off them too.
+proc edge_straps {core_width core_height} {
+    set result {}
+    foreach {layer placement} {M6 between M7 beyond} {
+        set strap [dict get $::straps $layer]
+        set width [dict get $strap width]
+        set pitch [dict get $strap pitch]
+        set first [dict get $strap offset]
+        set vertical [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL"}]
+        set room [expr {($vertical ? $core_width : $core_height) - $width}]
+        set last_power [expr {$first + floor(($room - $first) / $pitch) * $pitch}]
+        set last_ground [expr {$first + $pitch / 2 + floor(($room - $first - $pitch / 2) / $pitch) * $pitch}]
+        if {$last_power < $last_ground} {
+            lassign [list VDD $last_power $last_ground] far_net inner outer
+        } else {
+            lassign [list VSS $last_ground $last_power] far_net inner outer
+        }
+        if {$placement eq "between"} {
+            set far [expr {($inner + $outer) / 2}]
+            set near [expr {$first + $pitch / 4}]
+        } else {
+            set far [expr {min($inner + $pitch, $room)}]
+            set near [expr {max($first - $pitch / 2, $width / 2)}]
+        }
+        lappend result $layer $far_net $far $layer VSS $near
+    }
+
+    # On M5 a row end at the east or west edge must lie within the channel
+    # straps' reach of a strap of each net. A net whose outermost strap is
+    # further gets one at the edge, clear of the other net by two strap widths.
+    set strap [dict get $::straps M5]
+    set width [dict get $strap width]
+    set pitch [dict get $strap pitch]
+    set room [expr {$core_width - $width}]
+    set step [expr {3 * $width}]
+    set low [expr {$width / 2}]
+    set high $room
+    set first [dict create VDD [dict get $strap offset] VSS [expr {[dict get $strap offset] + $pitch / 2}]]
+    foreach net {VSS VDD} other {VDD VSS} {
+        set start [dict get $first $net]
+        set last [expr {$start + floor(($room - $start) / $pitch) * $pitch}]
+        set other_first [dict get $first $other]
+        set other_last [expr {$other_first + floor(($room - $other_first) / $pitch) * $pitch}]
+        if {$start > $::channel_strap_reach} {
+            set offset [expr {abs($low - $other_first) < $step ? $other_first + $step : $low}]
+            if {$offset > $::channel_strap_reach} { fail "no room for an M5 edge strap of $net at the west edge" }
+            lappend result M5 $net $offset
+            set low [expr {$offset + $step}]
+        }
+        if {$core_width - $last > $::channel_strap_reach} {
+            set offset [expr {abs($high - $other_last) < $step ? $other_last - $step : $high}]
+            if {$core_width - $offset > $::channel_strap_reach} { fail "no room for an M5 edge strap of $net at the east edge" }
+            lappend result M5 $net $offset
+            set high [expr {$offset - $step}]
+        }
+    }
+    foreach {layer net offset} $result {
+        if {$layer ne "M5"} continue
+        foreach other {VDD VSS} start [list [dict get $strap offset] [expr {[dict get $strap offset] + $pitch / 2}]] {
+            if {$other eq $net} continue
+            set nearest [expr {$start + round(($offset - $start) / $pitch) * $pitch}]
+            if {abs($nearest - $offset) < $step - 1e-6} { fail [format "the M5 edge strap of %s at %.3f um lies on a strap of %s" $net $offset $other] }
+        }
+    }
+    return $result
+}

@@ -32,36 +32,16 @@ dict for {layer strap} $straps {
 # EDGE STRAPS
 # At each core edge one net's outermost strap lies half a pitch further in
 # than the other's. On M6 that left the north rows 3.3 um of thin M5 from a
-# VDD strap, and on M7 the fab table macro at the east edge 10 um from a VSS
-# strap. The net that is further in gets one more strap at that edge: on M6
-# midway between the two nets' outermost straps, on M7 where its next strap
+# VDD strap, on M7 the fab table macro at the east edge 10 um from a VSS
+# strap, and on M5 the row ends at the east edge 4.8 um from a VSS strap.
+# The net that is further in gets one more strap at that edge: on M6 midway
+# between the two nets' outermost straps, on M5 and M7 where its next strap
 # would fall, held inside the core. The pairs start with VDD at the south and
 # west edges, so VSS is the one further in there.
-foreach {layer placement} {M6 between M7 beyond} {
+foreach {layer net offset} [edge_straps [microns [$core dx]] [microns [$core dy]]] {
     set strap [dict get $straps $layer]
-    set width [dict get $strap width]
-    set pitch [dict get $strap pitch]
-    set first [dict get $strap offset]
-    set vertical [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL"}]
-    set room [expr {[microns [expr {$vertical ? [$core dx] : [$core dy]}]] - $width}]
-    set last_power [expr {$first + floor(($room - $first) / $pitch) * $pitch}]
-    set last_ground [expr {$first + $pitch / 2 + floor(($room - $first - $pitch / 2) / $pitch) * $pitch}]
-    if {$last_power < $last_ground} {
-        lassign [list VDD $last_power $last_ground] far_net inner outer
-    } else {
-        lassign [list VSS $last_ground $last_power] far_net inner outer
-    }
-    if {$placement eq "between"} {
-        set far [expr {($inner + $outer) / 2}]
-        set near [expr {$first + $pitch / 4}]
-    } else {
-        set far [expr {min($inner + $pitch, $room)}]
-        set near [expr {max($first - $pitch / 2, $width / 2)}]
-    }
-    foreach net [list $far_net VSS] offset [list $far $near] {
-        add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset \
-            -number_of_straps 1 -nets $net
-    }
+    add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -pitch [dict get $strap pitch] \
+        -offset $offset -number_of_straps 1 -nets $net
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -29,7 +29,13 @@ dict for {name layer} $pin_layer {
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_x1 [microns [$core xMax]]
+set edge_strap_list [edge_straps [expr {$core_x1 - $core_x0}] [microns [$core dy]]]
 proc blocked {layer x} {
+    foreach {strap_layer net offset} $::edge_strap_list {
+        if {$strap_layer ne $layer} continue
+        set width [dict get $::straps $layer width]
+        if {abs($x - $::core_x0 - $offset) < $width / 2 + $::strap_clearance} { return 1 }
+    }
     if {![dict exists $::straps $layer]} { return 0 }
     set strap [dict get $::straps $layer]
     set half [expr {[dict get $strap pitch] / 2.0}]
