@@ -9,8 +9,7 @@ set_propagated_clock [all_clocks]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -guide_file $results/10_groute.guide \
-    -congestion_report_file $results/10_groute.congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $results/10_groute.first.congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_timing_stage 10_groute.before
 
@@ -30,6 +29,13 @@ if {[check_antennas]} {
     detailed_placement
     global_route -end_incremental
 }
+
+# FINAL GLOBAL ROUTE
+# The incremental router reroutes only near the repairs and stops after its
+# passes with more overflow than a whole route of the repaired design, so the
+# guides come from a whole route.
+global_route -guide_file $results/10_groute.guide \
+    -congestion_report_file $results/10_groute.congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing
 report_timing_stage 10_groute
