@@ -166,12 +166,13 @@ module pfu_tb;
   logic         bready_s;
   logic         arvalid_s;
   logic         rready_s;
+  logic         axi_rst_n_s;
   bit           bvalid_prev = 1'b0;
   bit           rvalid_prev = 1'b0;
   longint       bvalid_rise = 0;
   longint       rvalid_rise = 0;
 
-  always @(negedge clk) begin
+  function automatic void sample_outputs();
     for (int p = 0; p < PORTS; p++) begin
       rx_crd_s[p] = rx_crd[p];
       tx_valid_s[p] = tx_valid[p];
@@ -193,11 +194,14 @@ module pfu_tb;
     bready_s = s_axi_bready;
     arvalid_s = s_axi_arvalid;
     rready_s = s_axi_rready;
+    axi_rst_n_s = axi_rst_n;
     if (bvalid_s === 1'b1 && !bvalid_prev) bvalid_rise = now() + 1;
     if (rvalid_s === 1'b1 && !rvalid_prev) rvalid_rise = now() + 1;
     bvalid_prev = bvalid_s === 1'b1;
     rvalid_prev = rvalid_s === 1'b1;
-  end
+  endfunction
+
+  always @(negedge clk) sample_outputs();
 
   // BENCH STATE
   pfu_ref model;
@@ -263,6 +267,13 @@ module pfu_tb;
     half_ps = int'(period_ns * 500.0);
     half_period = half_ps / 1000.0;
     drive_delay = half_period / 2;
+
+    // The first axi_clk edge comes before the first clk falling edge, and the
+    // AXI reset is already low there, so the outputs are sampled once early.
+    fork
+      #(half_period / 2) sample_outputs();
+    join_none
+
     #(half_period / 4);
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
@@ -617,7 +628,6 @@ module pfu_tb;
   int b_count = 0;
   int ar_count = 0;
   int r_count = 0;
-  bit axi_prev_low = 1'b0;
   int core_low_edges = 0;
   int axi_high_edges = 0;
   localparam int SYNC_EDGES = 2;           // release through a two-stage synchronizer
@@ -638,9 +648,11 @@ module pfu_tb;
                wvalid_s, wready_s, bvalid_s, bready_s, bresp_s, arvalid_s, arready_s,
                rvalid_s, rready_s, rresp_s, rdata_s);
     if (axi_rst_n !== 1'b1) begin
-      if (axi_prev_low && {awready_s, wready_s, bvalid_s, arready_s, rvalid_s} !== 5'b0)
-        fail("AXI ready or valid high in AXI reset");
-      axi_prev_low = 1'b1;
+      if (axi_rst_n_s !== 1'b0)
+        fail("bench: axi_rst_n fell between the output sample and the axi_clk edge");
+      else if ({awready_s, wready_s, bvalid_s, arready_s, rvalid_s} !== 5'b0)
+        fail($sformatf("AXI ready or valid high at an axi_clk edge in AXI reset: awready %b wready %b bvalid %b arready %b rvalid %b",
+                       awready_s, wready_s, bvalid_s, arready_s, rvalid_s));
       axi_high_edges = 0;
       aw_count = 0;
       w_count = 0;
@@ -650,7 +662,6 @@ module pfu_tb;
       b_wait = 1'b0;
       r_wait = 1'b0;
     end else begin
-      axi_prev_low = 1'b0;
       if (axi_high_edges < 1000) axi_high_edges++;
       // Ready rises at the first edge after the synchronizer releases, or after
       // the pin in test_mode, and the handshake is seen one edge later.
@@ -2338,6 +2349,20 @@ module pfu_tb;
   endtask
 
   // RESETS
+  // The AXI outputs are sampled at a clk falling edge and judged at the next
+  // axi_clk rising edge, so the AXI reset must not fall between the two. It
+  // is moved on in steps of a tenth of a clk period until it falls clear of
+  // both edges and outside that half cycle.
+  task automatic axi_reset_slot();
+    real phase;
+    forever begin
+      phase = $realtime / half_period - 1.0;
+      phase = phase - 4.0 * $floor(phase / 4.0);
+      if (phase > 0.1 && phase < 2.9 && (phase < 0.9 || phase > 1.1)) return;
+      #(half_period * 0.2);
+    end
+  endtask
+
   // Asserts the resets at a random point inside a cycle, each for its
   // minimum length. A positive axi_after starts the AXI reset that many
   // cycles after the core reset, a negative one the other way round.
@@ -2355,6 +2380,7 @@ module pfu_tb;
       end
       if (axi) begin
         if (axi_after > 0) #(2.0 * half_period * axi_after);
+        axi_reset_slot();
         axi_rst_n = 1'b0;
         #(2.0 * half_period * 16);
         axi_rst_n = 1'b1;
@@ -2451,6 +2477,48 @@ module pfu_tb;
     wait_cycles(4);
   endtask
 
+  // AXI reset alone, falling in the axi_clk cycle where a ready is high with
+  // its valid (kinds 0 and 1), or while a write or read response waits with
+  // bready or rready low (kinds 2 and 3). The write of kind 2 has a partial
+  // strobe, so its SLVERR response comes without the core.
+  task automatic axi_reset_in_handshake(int kind);
+    axi_result_t result;
+    bit seen;
+    axi_skew = 0;
+    axi_ready_fixed = 6;
+    seen = 1'b0;
+    fork
+      case (kind)
+        0: reg_write_full(reg_table(2, 44), 32'(table_entry(2, 44)), 4'hf, result);
+        1: reg_read_full(REG_ID, result);
+        2: reg_write_full(reg_table(2, 44), 32'(table_entry(2, 44)), 4'h3, result);
+        default: reg_read_full(REG_ID, result);
+      endcase
+      while (!seen) begin
+        @(posedge axi_clk);
+        #(half_period * 1.3);
+        case (kind)
+          0: seen = awvalid_s && awready_s === 1'b1 && wvalid_s && wready_s === 1'b1;
+          1: seen = arvalid_s && arready_s === 1'b1;
+          2: seen = bvalid_s === 1'b1 && !bready_s;
+          default: seen = rvalid_s === 1'b1 && !rready_s;
+        endcase
+        if (seen) begin
+          $display("AXI reset of kind %0d falls at %t", kind, $realtime);
+          axi_rst_n = 1'b0;
+          #(2.0 * half_period * 16);
+          axi_rst_n = 1'b1;
+          axi_release_time = $realtime;
+        end
+      end
+    join
+    axi_skew = 1;
+    axi_ready_fixed = 0;
+    if (result.done) fail($sformatf("AXI reset of kind %0d fell after its transfer had ended", kind));
+    reg_check(reg_table(2, 44));
+    reg_check(REG_ID);
+  endtask
+
   task automatic test_resets();
     int release_edges [2];
     axi_result_t result;
@@ -2486,6 +2554,11 @@ module pfu_tb;
     // reset alone, so the port stays enabled throughout.
     for (int offset = 0; offset <= duration + 2; offset++) begin
       reset_during_transfer(1, offset, 4);
+      wait_cycles(rng.range(30, 90));
+    end
+
+    for (int kind = 0; kind < 4; kind++) begin
+      axi_reset_in_handshake(kind);
       wait_cycles(rng.range(30, 90));
     end
 
