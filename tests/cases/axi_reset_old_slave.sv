@@ -87,10 +87,9 @@ module pfu_axi_slave (
     end
   end
 
-  // A core reset seen in the ready cycle takes ready away, so nothing is
-  // taken; an AXI reset does the same
-  assign write_taken = write_accept_q && core_up_q && axi_rst_n;
-  assign read_taken = read_accept_q && core_up_q && axi_rst_n;
+  // A core reset seen in the ready cycle takes ready away, so nothing is taken
+  assign write_taken = write_accept_q && core_up_q;
+  assign read_taken = read_accept_q && core_up_q;
   assign strobe_error = s_axi_wstrb != 4'hF;
 
   always_ff @(posedge axi_clk) begin
@@ -171,6 +170,8 @@ module pfu_axi_slave (
   // AXI reset is the synchronizer's output, which falls at once with
   // axi_rst_n: it holds every ready and valid low from then on, so that no
   // handshake happens at the edge where the flops above take their reset.
+  // What the flops load at that edge is never used, since req_q, bvalid_q
+  // and rvalid_q clear there.
   assign s_axi_awready = write_accept_q && core_up_q;
   assign s_axi_wready = write_accept_q && core_up_q;
   assign s_axi_arready = read_accept_q && core_up_q;
