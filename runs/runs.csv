@@ -36,3 +36,7 @@ ir-xcheck-6b,92764be,IR diagnostic,,,,,,,the own map's solve on route-6 with sig
 mutants-6,94ccf27,sign-off mutants,,,,,,,signoff run --only mutants after the exact enable latency check: 29 of 30 and 20 of 20 in control; survivor 11 proved equal by SBY
 views-2,c7a9cfa,hand-off views,,,,,,,make views and views-check on the route-6 layout: 18 checks pass; 7 bad-input cases fail as they must after the GDS case stopped naming layout-dependent counts
 signoff-5,92764be,sign-off,22.0,0,8.0,8,0,13383,make signoff on a clean checkout of route-6: SIGNOFF OPEN with only ir open (4.64%/4.27%; tool rows); constraint audit passes; own checks 7 pass; power-ratios open; views-check failed on a stale fault-case count (fixed in c7a9cfa)
+route-7a,83b185b,final,2.98,0,8.54,37,0,,trial: the AXI reset fix on route-6's scripts; first global route 8 tracks, 37 after the incremental reroute of the repairs; not kept
+layout-b1,83b185b,final,7.64,0,7.65,14,0,,trial in a scratch tree: B channels 4.86 um and M5 edge straps on the same netlist; first global route 2 tracks, 14 after the incremental reroute
+layout-b2,83b185b,final,10.21,0,7.24,7,0,,trial: as layout-b1 with the guides from a whole global route of the repaired design (14 to 7 tracks); scripts kept for route-7
+route-7,3843798,final,6.94,0,6.65,6,0,,AXI readies and valids held off by the synchronizer output; B channels 4.81 um; M5 edge straps; whole final global route (first route 5 tracks); die 258.12 x 103.41 um
