@@ -327,16 +327,17 @@ models run with ``make model``.
        1.75 um of a strap of its net, one more M6 and M7 strap at each core
        edge for the net that lies half a pitch further in, and M5 at 1.08 um
        over the table macros (Power grid and IR drop). The review of this
-       change found four minor faults, open in route-5: core-edge rail ends
-       are not treated like those beside a macro (166 VSS ends at the east
-       edge lie 4.83 um from a strap), the M7 edge straps lie on the tracks of
-       seven north M7 pins, 13 VSS channel straps that end inside an M6 VSS
-       strap lose one or two of their four vias to it, and a middle strap can
-       be moved past the reach without a message. The fixes are to treat
-       core-edge ends as channel ends with the strap kept off the pin band, to
-       give the pin placement the edge straps' positions, to extend a strap
-       end over an M6 strap of its net, and to fail on a strap beyond the
-       reach or without an M6 via.
+       change found four minor faults in route-5: core-edge rail ends were
+       not treated like those beside a macro (166 VSS ends at the east edge
+       lay 4.83 um from a strap, VDD ends 2.1 um), the M7 edge straps lay on
+       the tracks of seven north M7 pins, 13 VSS channel straps that ended
+       inside an M6 VSS strap lost one or two of their four vias to it, and a
+       middle strap could be moved past the reach without a message. The last
+       two were fixed in route-6: a strap end runs on over an M6 strap of its
+       net, and a strap beyond the reach or without an M6 via stops the flow.
+       The first two were fixed in route-7: M5 edge straps bring every row
+       end at the east and west edges within the reach, and the pin placement
+       keeps off every edge strap on M5 and M7.
      - runs/grid_strengthening.rst, ``make ir-map``, sign-off ``grid`` and
        ``ir``
    * - 28
@@ -374,12 +375,11 @@ models run with ``make model``.
        directly. The bench's AXI monitor starts at the second edge of an AXI
        reset and does not see it.
      - serious
-     - Open. The fix is to AND each AXI ready with the synchronizer's output
-       in ``pfu_axi_slave``, an RTL change that needs a new layout and a
-       whole sign-off run, and was found after the last one had started.
-       Until then the specification and the interface describe the intended
-       AXI side, which differs from the RTL: the AXI slave has no reset
-       pipeline or hold-off chain of its own, and its readies and valids
-       drop at the first ``axi_clk`` edge of the reset, not at once.
-     - ``make axi-reset-holdoff`` (fails on the design, passes on the
-       held-off model)
+     - Fixed in route-7. Each AXI ready and valid output is ANDed with the
+       synchronizer's output, which falls at once with ``axi_rst_n``. The
+       slave's flops still clear at the next edge, and what they load there is
+       never used (Resets). The bench's AXI monitor now checks every edge of
+       an AXI reset, the first included, with a ready high and with responses
+       waiting.
+     - ``make axi-reset-holdoff`` (passes on the design and on the held-off
+       model, fails on the old slave), bench ``resets``
