@@ -98,11 +98,13 @@ The register file's pins are all on its west edge (M4), so mirrored pairs
 share one channel for their pins and the hold buffers that these pins need.
 
 The width left in a slice after the macros (each rounded up to whole sites)
-and that gap is shared out 34%, 34% and 32% to channels A, B and T. At a slice
-of 51.25 um that gives 4.10, 4.10 and 3.94 um, above the least of 2.7 um that
-the flow accepts. Channel T is wider than the first split (3.02 um) because
-the ingress control crosses the row there, between the parser in the north
-band and the route array in the south band (see Placement and global
+is shared out 34%, 40% and 26% to channels A, B and T. At a slice of 51.19 um
+that gives 4.10, 4.81 and 3.19 um, above the least of 2.7 um that the flow
+accepts. Channel B has the largest share because global route overflowed at
+its mouths in ``l1`` and ``l2`` (run route-7). Channel T has pins on one side
+only, so it gives up the width, and it stays above the first split's 3.02 um
+because the ingress control crosses the row there, between the parser in the
+north band and the route array in the south band (see Placement and global
 route). The row's top edge is 36% of the core height below the core's
 top, on a 2.16 um grid from the die origin, which keeps the macros' M4 pins on
 tracks and their edges on row boundaries. The row then spans y = 36.72 to
@@ -172,6 +174,13 @@ in than the other's, which left the north rows 3.3 um of M5 from VDD and the
 more, on M6 midway between the two outermost straps and on M7 where its next
 strap would fall, held inside the core. The table macros, which draw twice a
 buffer macro's current for their area, get M5 straps at 1.08 um.
+
+Route-7 holds the rows at the east and west core edges to the same reach as
+those beside a macro. There the outermost M5 straps lay 4.8 um (VSS) and
+2.1 um (VDD) from the row ends at the east edge, and 3.0 um (VSS) at the west
+edge. Each such net gets one more full-height M5 strap at that edge, two strap
+widths clear of the other net's. The pin placement keeps off every edge strap
+on M5 and M7, as it keeps off the regular ones.
 
 Cut pitches follow the deck rather than the via rules: 0.078 um between M6
 and M7 (V6 spacing) and 0.114 um between M8 and M9. M8 and M9 have no
@@ -402,9 +411,10 @@ Four things are done for the routes:
 * Two rows at each mouth (0.54 um above and below the macro row, over the
   same width) are kept empty by hard blockages through every stage, stopping
   short of each tap, so that repair cannot fill them again (run route-6).
-* Channel T is 3.94 um wide, not 3.02 um. The ingress control crosses the row
-  beside the table, and with the narrower channel the last overflow stood
-  above it, in the north band at x = 144 um.
+* Channel B is 4.81 um wide and channel T 3.19 um. The ingress control
+  crosses the row beside the table, and with T at its first 3.02 um the last
+  overflow stood above it, in the north band at x = 144 um. B then held the
+  overflow at its mouths, and took width from T (run route-7).
 * The global router keeps back 35% of M2, 30% of M3, 10% of M4, 15% of M5 and
   M7 and 10% of M6. The router counts capacity in whole tracks of a 0.57 um
   gcell, so 15% on M6 took two of its nine tracks (23%) and 10% takes one.
@@ -439,8 +449,31 @@ to 8 to 9 tracks (runs/grid_strengthening.rst, Global route overflow). It sits
 in the channels of ``l1`` and ``l2``, on horizontal gcell edges that straddle
 the macro row's north edge or a macro's pin edge, where the macro blocks M2 and
 M4 in part of the gcell. The empty mouth rows took it from 9 to 4 tracks in a
-trial and to 8 in route-6, with detailed routing clean every time, and it is
-still open.
+trial and to 8 in route-6, with detailed routing clean every time.
+
+Route-7 made two more changes. Channel B grew from 4.10 to 4.81 um, which took
+the first global route of the same netlist from 8 tracks to 2 (trial
+layout-b1). The repairs at global route add buffers, and the incremental
+reroute after them stopped with 14 tracks, where a whole route of the
+repaired design leaves 7 (trial layout-b2), so the guides now come from a
+whole route. Route-7 reads 5 tracks at the first route and 6 at the last,
+3 on M4 and 3 on M6, with detailed routing clean:
+
+================================ ============ ==========================
+Gcell (x, y in um)               Capacity     Where
+================================ ============ ==========================
+111.15, 32.49                    25           south of ``l2`` bank 3
+111.15, 36.48 / 43.32 / 49.02    7 to 8       ``l2`` bank 3, pin edge
+137.37, 43.32                    8            ``l2`` bank 0, pin edge
+135.66, 75.81                    21           north band above ``l2``
+================================ ============ ==========================
+
+Four of the six lie in gcells that straddle a buffer macro's pin edge, where
+the macro covers most of the gcell and the pins leave on M4. The 0.57 um
+gcells and the 0.054 um sites meet only every 5.13 um, so the macro edges
+cannot be put on gcell boundaries without moving the banks by up to 2.5 um.
+The overflow is still open after three attempts (empty mouth rows, the wider
+B channel and the whole final route), with its best figure of 6 tracks.
 
 The crossbar's five 260-bit buses cross every slice boundary. The flow counts
 the nets whose routes cross each boundary on each horizontal layer
@@ -561,27 +594,31 @@ extracts the parasitics (``pfu.spef``) and writes the final timing reports.
 Results
 -------
 
-Worst slack in ps over both corners on the layout of run route-4; TNS was 0
+Worst slack in ps over both corners on the layout of run route-7; TNS was 0
 wherever the slack is positive.
 
 ==================== ======= ========= ======= ===============================
 Stage                Setup   TNS       Hold    Wires
 ==================== ======= ========= ======= ===============================
-8 detail             -3.9    -12       (ideal) placement estimate
-9 cts                +8.0    0         +10.0   placement estimate
-10 groute, first     -7.9    -30       -13.4   global routes, before repair
-10 groute            +12.2   0         +10.0   global routes
-12 eco, routed       +13.4   0         -6.0    extracted, before the round
-12 eco               +13.3   0         +8.4    extracted, after one round
-13 final             +13.3   0         +8.4    extracted, ``func``
+8 detail             +9.5    0         (ideal) placement estimate
+9 cts                +10.0   0         +9.8    placement estimate
+10 groute, first     -48.4   -2505     -9.7    global routes, before repair
+10 groute            +2.0    0         +8.8    global routes
+12 eco, routed       +6.9    0         +6.7    extracted, before the round
+12 eco               +6.9    0         +6.7    nothing left to repair
+13 final             +6.9    0         +6.7    extracted, ``func``
 ==================== ======= ========= ======= ===============================
 
-The final slack by corner is +13.3 ps setup and +20.8 ps hold at the slow
-corner, and +141 ps setup and +8.4 ps hold at the fast one. Global route left
-ten tracks of overflow, the detailed router no violation and the antenna check
+The final slack by corner is +6.9 ps setup and +14.0 ps hold at the slow
+corner, and +145 ps setup and +6.7 ps hold at the fast one. Global route left
+six tracks of overflow, the detailed router no violation and the antenna check
 nothing. Cell utilization is 71.5% after the routing repair, from 56% at the
 floorplan. The SRAMs' timing views are typical only, so paths into and out of
-them are estimates.
+them are estimates. The worst setup path is the allocator's grant loop, as on
+every layout. Route-6 had +14.6 ps there. The netlist that synthesis made
+after the AXI reset change read +3.0 ps on route-6's scripts (trial
+route-7a), so the loss comes with the new netlist, not with the channel and
+grid changes of route-7.
 
 Sign-off's slack and electrical groups pass on this layout in all three modes
 at all three corners, with a worst setup slack of +17.2 ps (slow) and a worst
