@@ -79,7 +79,7 @@ Plusargs                       Cycles  What it does
 ``+test=mbist_fault``          6,131   The same BIST with one stuck bit from the SRAM
   ``+sram_stuck=...``                  model's plusargs; BIST_FAIL must name exactly the
                                        macros the suffix matches, in both BIST runs.
-``+test=resets``               17,733  Core reset, AXI reset and both (in either order),
+``+test=resets``               18,321  Core reset, AXI reset and both (in either order),
                                        each at its minimum length, asserted at every
                                        ``clk`` cycle of an AXI transfer (table write,
                                        table read, ID read, enable write), with random
@@ -89,8 +89,10 @@ Plusargs                       Cycles  What it does
                                        gets SLVERR. An access in the first cycle after
                                        the resets end. A read raised at the first
                                        ``axi_clk`` edge after an AXI reset alone, with
-                                       ``test_mode`` at 0 and at 1. Then link credits
-                                       counted from the 8th edge.
+                                       ``test_mode`` at 0 and at 1. The AXI reset
+                                       dropped with a ready high (write, read) and with
+                                       a write and a read response waiting. Then link
+                                       credits counted from the 8th edge.
 ``+test=config``               18,427  Partition windows on every port in two class
                                        orders (random sizes, windows written touching a
                                        neighbour, one beat into it, past the end of the
@@ -217,8 +219,9 @@ Enable latency                      A PORT_ENABLE write is made at the second ``
 Pin to pin                          A message found uncontended (see below) is on tx within 8
                                     cycles of its header on rx.
 Resets                              ``P_rx_crd`` and ``P_tx_valid`` low from the first edge
-                                    of a core reset; AXI ready and valid low from the first
-                                    edge of an AXI reset; no transfer accepted while the core
+                                    of a core reset; AXI ready and valid low at every edge
+                                    of an AXI reset, the first included, with ``axi_rst_n``
+                                    sampled with them; no transfer accepted while the core
                                     reset is seen; a transfer accepted within 8 ``axi_clk``
                                     cycles of the reset ending, and none at the first three
                                     ``axi_clk`` edges after the AXI reset ends (the first
