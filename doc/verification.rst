@@ -440,6 +440,15 @@ The ``+m109`` line is from a run with ``+verilator+noassert``, as the sign-off
 mutants run without the RTL's assertions. With them on, the pool assertion
 of ``pfu_egress`` fails first.
 
+The AXI hold-off added after design review row 30 gets the same treatment.
+Five mutants of ``pfu_axi_slave``, each taking the synchronizer's output off
+one of the five ready and valid outputs, were run on a copy of rtl/ outside
+the repository (run axi-bench). Each fails ``resets`` in the simulator,
+between 3 (``arready``) and 6 edges of the AXI resets, and each passed the
+monitor that began at the second edge of an AXI reset. The ``bvalid`` mutant
+also fails in Verilator, which the sign-off mutants use. The other four were
+not run there.
+
 Mutant proofs
 ~~~~~~~~~~~~~
 
