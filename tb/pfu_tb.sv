@@ -268,12 +268,6 @@ module pfu_tb;
     half_period = half_ps / 1000.0;
     drive_delay = half_period / 2;
 
-    // The first axi_clk edge comes before the first clk falling edge, and the
-    // AXI reset is already low there, so the outputs are sampled once early.
-    fork
-      #(half_period / 2) sample_outputs();
-    join_none
-
     #(half_period / 4);
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
@@ -285,6 +279,15 @@ module pfu_tb;
       clk = 1'b0;
       #(half_period);
     end
+  end
+
+  // The first axi_clk edge comes before the first clk falling edge, and the
+  // AXI reset is already low there, so the outputs are sampled once early.
+  // A separate block rather than a fork, which Verilator's tracing build
+  // cannot take.
+  initial begin
+    wait (half_period > 0.0);
+    #(half_period / 2) sample_outputs();
   end
 
   // RUN END
