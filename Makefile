@@ -38,10 +38,14 @@ early-synth: $(SYNTH_DIR)/pfu.v
 # WHOLE SIGN-OFF
 # Rebuilds the layout to GDS and the hand-off views, runs the sign-off command
 # whole, then the project's own checks, whose open misses stand in signoff/pending.
+# SIGNOFF_JOBS caps the sign-off command's parallel tools, each of which
+# takes about 2 GB; two whole runs side by side at the default ran out of
+# memory.
 OWN_CHECKS ?= xcheck xcheck-bad xcheck-gates axi-reset-holdoff scan-final equivalence-final views-check gating-share power-ratios ir-map
+SIGNOFF_JOBS ?=
 signoff: flow-gds flow-views
 	status=0; \
-	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/pfu || status=1; \
+	signoff run $(CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --record --out $(SIGNOFF_OUT)/pfu || status=1; \
 	scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
 	exit $$status
 
