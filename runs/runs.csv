@@ -40,3 +40,6 @@ route-7a,83b185b,final,2.98,0,8.54,37,0,,trial: the AXI reset fix on route-6's s
 layout-b1,83b185b,final,7.64,0,7.65,14,0,,trial in a scratch tree: B channels 4.86 um and M5 edge straps on the same netlist; first global route 2 tracks, 14 after the incremental reroute
 layout-b2,83b185b,final,10.21,0,7.24,7,0,,trial: as layout-b1 with the guides from a whole global route of the repaired design (14 to 7 tracks); scripts kept for route-7
 route-7,3843798,final,6.94,0,6.65,6,0,,AXI readies and valids held off by the synchronizer output; B channels 4.81 um; M5 edge straps; whole final global route (first route 5 tracks); die 258.12 x 103.41 um
+axi-bench,8a6c0aa,sign-off bench,,,,,,,signoff run --only lock,design,bench after the AXI hold-off bench changes: lock 2 of 2, design 14 of 14, bench 15 of 15; resets 18321 cycles; line rate 99.98%; five AXI hold-off mutants each fail resets in the simulator
+xing-7,3843798,sign-off crossings,,,,,,,signoff run --only crossings on route-7: 40 registers reached by axi_rst_n with the reset in the take conditions; 6 after taking it out (6e34398); passes with the axi_rst_n crossing entry (f5e8c04)
+signoff-6,f5e8c04,sign-off,,,,6,0,,make signoff on a clean checkout of route-7 beside a --release run: the sign-off command was killed for memory after 29 minutes (size placement design structure grid bench crossings equiv coverage had passed); own checks to scan-final passed; the power bench build stopped on a Verilator internal error at the bench's fork (fixed in e093652); --release run stopped with it
