@@ -1,25 +1,23 @@
 Cantan-PFU integration notes
 ============================
 
-Cantan-PFU is handed to the chip as one hardened ASAP7 block of 258.39 x
-103.14 um, with its five message ports on the north edge and AXI4-Lite,
+Cantan-PFU is handed to the chip as one hardened ASAP7 block of 258.12 x
+103.41 um, with its five message ports on the north edge and AXI4-Lite,
 clocks, resets and test pins on the south edge. It runs at 1.5 GHz (``clk``)
 and 750 MHz (``axi_clk``) at SS, 0.63 V and 100 C, and is fed from VDD and
 VSS bumps on M9. These notes give what the chip team needs to place, clock,
 reset, power and test the block. What the ports carry and what the registers
 do is specified in Cantan-PFU interface, and we do not repeat it here.
 
-Unless a figure names another run, the figures below come from run views-2:
-``make views`` and ``make views-check`` on the routed layout of run route-6,
-the layout of the whole sign-off run signoff-5. The insertion delays and the
-pin pitches were read in run views-1 on route-4, whose clock tree and pins
-were built by the same scripts.
+Unless a figure names another run, the figures below come from run views-3:
+``make views`` and ``make views-check`` on the routed layout of run route-7,
+the layout of release 1.0 and of its whole sign-off run signoff-7.
 
 Pins
 ----
 
 The 2,640 message pins are on the north edge, and each port has its own fifth
-of the core width (51.25 um), west to east ``l0``, ``l1``, ``l2``, ``l3``,
+of the core width (51.19 um), west to east ``l0``, ``l1``, ``l2``, ``l3``,
 ``fab``. The rx side of a port (``P_rx_*`` and ``P_rx_crd``) is on M5 and the
 tx side (``P_tx_*`` and ``P_tx_crd``) on M7, and the two alternate pin by pin.
 Within each port, from west to east:
@@ -78,9 +76,9 @@ given in each timing model as its clock tree path. At zero input slew:
 =========== ======================= =======================
 Corner      ``clk``, early to late  ``axi_clk``, early to late
 =========== ======================= =======================
-slow        224.5 to 273.6 ps       266.2 to 281.2 ps
-typical     171.0 to 208.9 ps       197.3 to 209.2 ps
-fast        140.3 to 173.8 ps       157.0 to 167.2 ps
+slow        205.8 to 273.1 ps       267.9 to 281.6 ps
+typical     158.5 to 205.2 ps       197.3 to 209.6 ps
+fast        131.9 to 168.2 ps       155.9 to 167.5 ps
 =========== ======================= =======================
 
 The chip's tree must allow for these, because the port budgets below count
@@ -168,16 +166,16 @@ each group of ports:
 ======================== ================ ================ ================
 Ports, setup / hold      slow             typical          fast
 ======================== ================ ================ ================
-links, inputs            +80.5 / +80.7    +156.4 / +54.6   +196.8 / +44.6
-links, outputs           +109.9 / +102.3  +186.0 / +67.9   +228.5 / +48.2
-fabric, inputs           +120.1 / +89.4   +166.8 / +62.4   +195.0 / +48.0
-fabric, outputs          +96.7 / +107.1   +155.1 / +75.9   +183.1 / +58.1
-AXI, inputs              +440.1 / +63.3   +501.9 / +42.8   +536.3 / +27.3
-AXI, outputs             +421.5 / +108.5  +491.2 / +74.2   +531.0 / +54.8
+links, inputs            +107.9 / +85.6   +181.0 / +59.2   +223.3 / +44.6
+links, outputs           +112.2 / +110.7  +184.0 / +76.6   +220.3 / +57.8
+fabric, inputs           +104.3 / +85.9   +164.8 / +56.3   +197.4 / +40.2
+fabric, outputs          +98.0 / +114.7   +153.7 / +79.3   +182.3 / +59.3
+AXI, inputs              +434.4 / +59.0   +499.3 / +38.7   +534.3 / +28.1
+AXI, outputs             +423.4 / +100.7  +490.4 / +69.5   +528.5 / +51.8
 ======================== ================ ================ ================
 
-Slack is in ps, from run views-2 (the views of route-6). Sign-off times the
-same budgets on the flat layout in every mode and corner (run signoff-5). Eleven inputs
+Slack is in ps, from run views-3 (the views of route-7). Sign-off times the
+same budgets on the flat layout in every mode and corner (run signoff-7). Eleven inputs
 (``s_axi_wdata[31:21]``) are read by no register and nine outputs
 (``s_axi_bresp[0]``, ``s_axi_rresp[0]``, ``s_axi_rdata[31:25]``) are tied, so
 they have no timing arc.

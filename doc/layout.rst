@@ -25,18 +25,18 @@ a margin of 1.08 um on each side) has a ratio of 2.5 with the long edge
 north. The height is rounded to whole rows (0.27 um) and the width to five
 times the site (0.27 um), so that every slice starts on a site.
 
-For the present netlist:
+For the netlist of route-7:
 
 =============================== ==============================
 Figure                          Value
 =============================== ==============================
-standard cells from synthesis   9,536.5 um2
+standard cells from synthesis   9,515.9 um2
 macros (20 x 8.36 x 28 um,      4,990.2 um2
 5 x 5.51 x 11.2 um)
-core                            256.23 x 101.25 um
-die                             258.39 x 103.41 um (ratio 2.499)
-utilization at floorplan        55.99%
-slice width                     51.246 um
+core                            255.96 x 101.25 um
+die                             258.12 x 103.41 um (ratio 2.496)
+utilization at floorplan        55.97%
+slice width                     51.192 um
 =============================== ==============================
 
 The estimate in the specification (11,500 um2 of cells) would give a core of
@@ -57,7 +57,7 @@ handed to the neighbours. Within a port:
 * the control pins (class, eop, sop, valid and the credits) follow at the
   east end, above the table macro and the parser that reads them.
 
-Pitch check: a slice of 51.25 um holds 528 pins, 0.097 um a pin, which is
+Pitch check: a slice of 51.19 um holds 528 pins, 0.097 um a pin, which is
 0.194 um between pins of one layer. That is 4 M5 tracks (0.048 um) or 3 M7
 tracks (0.064 um), against a least spacing of 2 tracks. The tracks under the
 core's M5 and M7 straps (with 0.048 um on each side) are left free, so that a

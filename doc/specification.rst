@@ -840,10 +840,12 @@ two pair channels and the table channel     12.2
 total                                       51.25
 =========================================== ===========
 
-The spare 12.2 um goes 34%, 34% and 32% to the two pair channels (4.1 um
-each) and the table channel (3.9 um). The table channel is nearly as wide as
-a pair channel because the ingress control crosses the row there, between the
-parser in the north band and the route array in the south band. Each pair
+The spare 12.2 um goes 34%, 40% and 26% to the two pair channels (4.1 and
+4.8 um) and the table channel (3.2 um). The table channel keeps more than its
+pins need because the ingress control crosses the row there, between the
+parser in the north band and the route array in the south band. The second
+pair channel is the widest because global route overflowed at its mouths in
+the middle slices (Cantan-PFU layout notes, Placement and global route). Each pair
 channel carries the address, data and enables of two macros and holds their
 128 read-data registers, which are the crossbar input registers. M5 to M7
 pass over the macros, which block M1 to M4.
