@@ -43,3 +43,4 @@ route-7,3843798,final,6.94,0,6.65,6,0,,AXI readies and valids held off by the sy
 axi-bench,8a6c0aa,sign-off bench,,,,,,,signoff run --only lock,design,bench after the AXI hold-off bench changes: lock 2 of 2, design 14 of 14, bench 15 of 15; resets 18321 cycles; line rate 99.98%; five AXI hold-off mutants each fail resets in the simulator
 xing-7,3843798,sign-off crossings,,,,,,,signoff run --only crossings on route-7: 40 registers reached by axi_rst_n with the reset in the take conditions; 6 after taking it out (6e34398); passes with the axi_rst_n crossing entry (f5e8c04)
 signoff-6,f5e8c04,sign-off,,,,6,0,,make signoff on a clean checkout of route-7 beside a --release run: the sign-off command was killed for memory after 29 minutes (size placement design structure grid bench crossings equiv coverage had passed); own checks to scan-final passed; the power bench build stopped on a Verilator internal error at the bench's fork (fixed in e093652); --release run stopped with it
+views-3,c895393,hand-off views,,,,,,,make views and views-check on the route-7 layout: 18 checks pass; 7 bad-input cases fail as they must; port slacks all positive at all three corners
