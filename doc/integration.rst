@@ -220,9 +220,10 @@ Macro                        Count  Each           Total
 ``fakeram7_64x21``           5      0.4 mW         2 mW
 ============================ ====== ============== ============
 
-Standard cells draw 74.4 mW at full load at the typical corner (run power-5).
-Sign-off's own power check counts the macros by their Liberty power, 187 mW of
-262.0 mW in all (run signoff-5), well above the estimates.
+Standard cells draw 73.0 mW at full load at the typical corner (run
+signoff-7, own power checks). Sign-off's own power check counts the macros by
+their Liberty power, 187 mW of 260.1 mW in all (run signoff-7), well above the
+estimates.
 
 IR drop budget
 ~~~~~~~~~~~~~~
@@ -237,20 +238,21 @@ levels: the chip's share is what the block leaves.
 ================ ==================== ==================== ====================
 Rail             Block, 1.25 times    Limit                Run
 ================ ==================== ==================== ====================
-VDD              16.15 mV (2.31%)     21 mV (3%)           power-5-ir
-VSS              14.23 mV (2.03%)     21 mV (3%)           power-5-ir
+VDD              16.04 mV (2.29%)     21 mV (3%)           signoff-7
+VSS              12.76 mV (1.82%)     21 mV (3%)           signoff-7
 ================ ==================== ==================== ====================
 
-The block takes 2.31% of VDD and 2.03% of VSS, so the chip's grid and
-package have 0.69 and 0.97 points of the 3% left on the two rails. The worst
-VDD pins are the top rows of the north band, farthest from the bumps.
+The block takes 2.29% of VDD and 1.82% of VSS, so the chip's grid and
+package have 0.71 and 1.18 points of the 3% left on the two rails. The worst
+VDD pins are the top rows of the north band, farthest from the bumps (run
+signoff-7, own IR map).
 
 Scan
 ----
 
 Every flop outside the two reset synchronizers is a scan flop, in 16 chains
 from ``scan_in[c]`` to ``scan_out[c]``, of 1,103 to 1,104 flops each (run
-signoff-5, scan-final on route-6). One chain starts with the ``axi_clk`` flops and passes to the
+signoff-7, scan-final on route-7). One chain starts with the ``axi_clk`` flops and passes to the
 ``clk`` flops through one lockup latch. The scan flop has an inverting output
 only, so a chain with an odd number of flops delivers its input inverted.
 
@@ -302,7 +304,7 @@ Address      Register         Access  Fields
 Sign-off times BIST in its own mode (``mbist``) at the functional clocks. The
 bench's gate-level runs, ``mbist`` among them and ``mbist_fault`` with one
 stuck bit that BIST_FAIL must report, run on the routed netlist in sign-off's
-gatesim check, which passed in run signoff-5. Sign-off writes that netlist
+gatesim check, which passed in run signoff-7. Sign-off writes that netlist
 from the final DEF itself. The netlist for gate-level runs outside sign-off,
 the chip's included, is the simulation netlist of the views, ``pfu.v``,
 written from the same final layout: it has no taps, fill or decap, which have
@@ -311,23 +313,21 @@ no simulation models, and no supply ports.
 Open misses
 -----------
 
-The block is not signed off. These misses stand on layout route-6, whose
-whole sign-off run is signoff-5:
+The block is not signed off. These misses stand on layout route-7, whose
+whole sign-off run is signoff-7 (release 1.0):
 
 ===================================== ===================== ============== =============
 Target                                Result                Limit          Run
 ===================================== ===================== ============== =============
-sign-off's IR drop, VDD and VSS       4.64% and 4.27%       2.4%           signoff-5
-partial-load power ratio              46.5%                 35%            power-5
-AXI readies in the cycle of an AXI    taken, 6 of 6 cases   none taken     make
-reset                                                                      axi-reset-holdoff
-global route overflow                 8 tracks              none           route-6
+sign-off's IR drop, VDD and VSS       4.46% and 4.17%       2.4%           signoff-7
+partial-load power ratio              46.4%                 35%            signoff-7
+global route overflow                 6 tracks              none           route-7
 ===================================== ===================== ============== =============
 
-Sign-off's drop is taken at the SRAMs' Liberty power, 187 of its 262 mW,
+Sign-off's drop is taken at the SRAMs' Liberty power, 187 of its 260 mW,
 where the requirements give 24 mW, and the own IR map at the requirements'
-load passes on both rails (2.31% and 2.03% against 3% at 1.25 times, run
-power-5-ir). The partial-load ratio misses because two of five ports at line
+load passes on both rails (2.29% and 1.82% against 3% at 1.25 times, run
+signoff-7). The partial-load ratio misses because two of five ports at line
 rate already move 40% of the beats (Cantan-PFU design specification, Power).
 Detailed routing is clean
 despite the global route overflow.
@@ -376,7 +376,7 @@ The constraints are the project's per-mode SDC files written out on the
 final layout, so that the port budgets name the register that stands for the
 mean clock arrival and no helper script is needed to read them.
 
-In runs views-1 and views-2 every view passed its check and every bad input
+In runs views-1 to views-3 and in signoff-7 every view passed its check and every bad input
 failed its check with the expected messages:
 
 =============================== ====================================================

@@ -44,3 +44,5 @@ axi-bench,8a6c0aa,sign-off bench,,,,,,,signoff run --only lock,design,bench afte
 xing-7,3843798,sign-off crossings,,,,,,,signoff run --only crossings on route-7: 40 registers reached by axi_rst_n with the reset in the take conditions; 6 after taking it out (6e34398); passes with the axi_rst_n crossing entry (f5e8c04)
 signoff-6,f5e8c04,sign-off,,,,6,0,,make signoff on a clean checkout of route-7 beside a --release run: the sign-off command was killed for memory after 29 minutes (size placement design structure grid bench crossings equiv coverage had passed); own checks to scan-final passed; the power bench build stopped on a Verilator internal error at the bench's fork (fixed in e093652); --release run stopped with it
 views-3,c895393,hand-off views,,,,,,,make views and views-check on the route-7 layout: 18 checks pass; 7 bad-input cases fail as they must; port slacks all positive at all three corners
+signoff-7,56cc750,sign-off,13.3,0,6.0,6,0,13368,release 1.0: make signoff SIGNOFF_JOBS=7 on a clean checkout of route-7 (DEF identical): SIGNOFF OPEN with only ir open (4.46%/4.17%; tool rows); own checks 9 pass, power-ratios open (idle 6.41%, partial 46.41%); own IR map 2.29%/1.82%; gated 97.22%, SLVT 19.23%; 260.1 mW (187.1 SRAM Liberty); 56674 cells
+release-1.0,56cc750,sign-off --release,13.3,0,6.0,6,0,13368,signoff run --release -j 7 on the same build: SIGNOFF FAIL (27 passed; failed: ir, the two drop rows); record check agrees with signoff-7's 23 figures

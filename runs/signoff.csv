@@ -7,16 +7,16 @@ pfu,bench_idle_start_ns,1455.54
 pfu,bench_line_rate_pct,99.98
 pfu,bench_partial_end_ns,4318.01
 pfu,bench_partial_start_ns,1654.01
-pfu,cell_area_um2,13383.3
-pfu,core_area_um2,25874.1
-pfu,die_area_um2,26650.3
-pfu,excepted_endpoints,236
+pfu,cell_area_um2,13367.5
+pfu,core_area_um2,25916
+pfu,die_area_um2,26692.2
+pfu,excepted_endpoints,284
 pfu,exceptions,7
-pfu,hold_slack_ns,0.007966
+pfu,hold_slack_ns,0.005989
 pfu,max_delays_ns,2.00001
 pfu,period_ns,0.66667
-pfu,power_mw,262.007
-pfu,setup_slack_ns,0.022022
-pfu,synth_cells,56499
-pfu,timed_endpoints,122798
-pfu,wire_length_um,794382
+pfu,power_mw,260.09
+pfu,setup_slack_ns,0.013269
+pfu,synth_cells,56674
+pfu,timed_endpoints,122800
+pfu,wire_length_um,788999
