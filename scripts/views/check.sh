@@ -92,6 +92,12 @@ check_sdc() {
         > "$4.log" 2>&1
 }
 
+# The three timing views must keep the order of their corners (each is
+# written in a session with its corner alone).
+check_corners() {
+    python3 scripts/views/corners.py "$1" "$2" "$3" > "$4.log" 2>&1
+}
+
 check_gds() {
     "$klayout" -zz -rd gds="$1" -rd def="$2" -rd allow_empty='^fake' -r scripts/views/gds.py > "$3.log" 2>&1
 }
@@ -114,6 +120,8 @@ run pins check_pins "$views/pfu.pins" "$views/pfu.lef" "$views/pfu.def" "$work/p
 for corner in slow typical fast; do
     run "liberty_$corner" check_liberty "$corner" "$views/pfu_$corner.lib" "$views/pfu.lef" "$work/liberty_$corner"
 done
+run liberty_corners check_corners "$views/pfu_slow.lib" "$views/pfu_typical.lib" "$views/pfu_fast.lib" \
+    "$work/liberty_corners"
 if rtl_ports; then
     run netlist check_netlist "$views/pfu.v" "$views/pfu_lvs.v" "$views/pfu.def" "$work/netlist"
 else
@@ -159,6 +167,10 @@ bad_case views_pins_faults.sed "$damaged/pins" check_pins "$damaged/pfu.pins" "$
 sed -f "$cases/views_liberty_faults.sed" "$views/pfu_slow.lib" > "$damaged/pfu_slow.lib"
 bad_case views_liberty_faults.sed "$damaged/liberty" \
     check_liberty slow "$damaged/pfu_slow.lib" "$views/pfu.lef" "$damaged/liberty_slow"
+
+sed -f "$cases/views_liberty_corners.sed" "$views/pfu_slow.lib" > "$damaged/pfu_fast.lib"
+bad_case views_liberty_corners.sed "$damaged/liberty_corners" \
+    check_corners "$views/pfu_slow.lib" "$views/pfu_typical.lib" "$damaged/pfu_fast.lib" "$damaged/liberty_corners"
 
 sed -f "$cases/views_netlist_faults.sed" "$views/pfu.v" > "$damaged/pfu.v"
 bad_case views_netlist_faults.sed "$damaged/netlist" \
