@@ -200,6 +200,19 @@ views-check: $(FLOW_VIEW_FILES)
 	@PNR=$(PNR) OPENROAD=$(OPENROAD) STA=$(STA) KLAYOUT=$(KLAYOUT) YOSYS=$(YOSYS) FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	    scripts/views/check.sh $(FLOW_VIEWS) $(VIEWS_CHECK_DIR) $(RTL_FILES)
 
+# GLOBAL ROUTE TRIAL
+# Routes the saved 10_groute design again with one change to the router's
+# capacity (flow/groute_trial.tcl names the variables), for trials that leave
+# the flow's results alone: make flow-groute-trial TRIAL=NAME TRIAL_RESERVES="M6 0.0"
+TRIAL ?= trial
+TRIAL_VARS := $(foreach v,TRIAL_RESERVES TRIAL_MACRO_REGION TRIAL_M6_STRIPES TRIAL_ROUNDS,$(if $($(v)),$(v)="$($(v))"))
+.PHONY: flow-groute-trial
+flow-groute-trial: $(FLOW_RESULTS)/10_groute.odb
+	@mkdir -p $(FLOW_RESULTS)/trials/$(TRIAL)
+	@$(TRIAL_VARS) TRIAL_OUT=$(FLOW_RESULTS)/trials/$(TRIAL) $(FLOW_RUN) -log $(FLOW_RESULTS)/trials/$(TRIAL)/groute.log \
+	    flow/groute_trial.tcl > /dev/null 2>&1 || { tail -n 20 $(FLOW_RESULTS)/trials/$(TRIAL)/groute.log; exit 1; }
+	@grep -h "^trial:\|Overflow: \|^Total " $(FLOW_RESULTS)/trials/$(TRIAL)/groute.log | tail -n 4
+
 # FLOORPLAN AND SCAN CHECK
 # Holds the settings, the floorplan and the placed design to the targets.
 FLOW_CHECKED ?= 8_detail

@@ -68,6 +68,40 @@ foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
 }
 puts "place: $keepouts blockages keep the mouth rows empty"
 
+# UNDER THE TABLES
+# Each table macro stands at the top of its channel, and the space below it
+# takes read registers of the next slice, whose read data then crosses a bank
+# on M6, the only horizontal layer over a bank. With keep_under_tables set,
+# that space stays empty through every stage (trial layout-u1; the default
+# layout leaves it open).
+if {$keep_under_tables} {
+    set under 0
+    foreach inst [macro_instances $table_macro] {
+        set box [$inst getBBox]
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        set cuts {}
+        foreach tap $taps {
+            lassign $tap tx0 ty0 tx1 ty1
+            if {$tx1 > $x0 && $tx0 < $x1 && $ty1 > $row_bottom && $ty0 < [$box yMin]} { lappend cuts [list $ty0 $ty1] }
+        }
+        set start $row_bottom
+        foreach cut [lsort -integer -index 0 -unique $cuts] {
+            lassign $cut cut0 cut1
+            if {$cut0 > $start} {
+                odb::dbBlockage_create $block $x0 $start $x1 $cut0
+                incr under
+            }
+            set start [expr {max($start, $cut1)}]
+        }
+        if {[$box yMin] > $start} {
+            odb::dbBlockage_create $block $x0 $start $x1 [$box yMin]
+            incr under
+        }
+    }
+    puts "place: $under blockages keep the space under the tables empty"
+}
+
 # FIRST PLACEMENT
 global_placement -timing_driven -density $place_density
 
