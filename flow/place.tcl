@@ -78,24 +78,26 @@ if {$keep_under_tables} {
     set under 0
     foreach inst [macro_instances $table_macro] {
         set box [$inst getBBox]
-        set x0 [$box xMin]
-        set x1 [$box xMax]
+        set y0 $row_bottom
+        set y1 [$box yMin]
+        # A tap column crosses the space in every row, so the blockage is cut
+        # around the taps' x spans.
         set cuts {}
         foreach tap $taps {
             lassign $tap tx0 ty0 tx1 ty1
-            if {$tx1 > $x0 && $tx0 < $x1 && $ty1 > $row_bottom && $ty0 < [$box yMin]} { lappend cuts [list $ty0 $ty1] }
+            if {$tx1 > [$box xMin] && $tx0 < [$box xMax] && $ty1 > $y0 && $ty0 < $y1} { lappend cuts [list $tx0 $tx1] }
         }
-        set start $row_bottom
-        foreach cut [lsort -integer -index 0 -unique $cuts] {
+        set start [$box xMin]
+        foreach cut [lsort -integer -index 0 $cuts] {
             lassign $cut cut0 cut1
             if {$cut0 > $start} {
-                odb::dbBlockage_create $block $x0 $start $x1 $cut0
+                odb::dbBlockage_create $block $start $y0 $cut0 $y1
                 incr under
             }
             set start [expr {max($start, $cut1)}]
         }
-        if {[$box yMin] > $start} {
-            odb::dbBlockage_create $block $x0 $start $x1 [$box yMin]
+        if {[$box xMax] > $start} {
+            odb::dbBlockage_create $block $start $y0 [$box xMax] $y1
             incr under
         }
     }
