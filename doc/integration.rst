@@ -359,7 +359,9 @@ abstract LEF        ``pfu.lef``           pins against the pin-order file (names
                                           DEF (shapes); size against the die
 timing models       ``pfu_slow.lib``,     pins and directions against the LEF; every
                     ``pfu_typical.lib``,  port timed against its budget with no negative
-                    ``pfu_fast.lib``      setup or hold slack
+                    ``pfu_fast.lib``      setup or hold slack; every delay table of the
+                                          fast view below the typical's and that below
+                                          the slow's (by 5% of the mean at least)
 simulation netlist  ``pfu.v``             ports equal to the RTL top's; cells equal to
                                           the DEF's without taps, fill and decap
 LVS netlist         ``pfu_lvs.v``         ports equal to the RTL top's and the supplies;
@@ -376,8 +378,8 @@ The constraints are the project's per-mode SDC files written out on the
 final layout, so that the port budgets name the register that stands for the
 mean clock arrival and no helper script is needed to read them.
 
-In runs views-1 to views-3 and in signoff-7 every view passed its check and every bad input
-failed its check with the expected messages:
+In runs views-1 to views-4 and in signoff-7 every view passed its check and every bad input
+failed its check with the expected messages (the corner order and its bad case from run views-4 on):
 
 =============================== ====================================================
 Bad input                       Failure
@@ -388,6 +390,8 @@ swapped and one layer changed   layer
 timing model with one pin       pin missing from the Liberty; fabric inputs miss
 renamed and a hold arc read     setup by 87.0 ps
 as setup
+fast timing model carrying the  fast is not faster than typical on all 5,580
+slow view's delays              delay tables
 simulation netlist without      port missing; a tap cell in the simulation netlist
 ``l2_rx_sop``, one cell made
 a tap
@@ -399,5 +403,5 @@ one cell emptied                layout
 =============================== ====================================================
 
 ``make views-check`` takes about 5 minutes and ends with the line
-``views check: 18 passed, 0 failed``. It does not judge DRC, LVS or timing of
+``views check: 20 passed, 0 failed`` (run views-4). It does not judge DRC, LVS or timing of
 the flat layout, which are sign-off's.

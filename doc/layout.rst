@@ -468,12 +468,25 @@ Gcell (x, y in um)               Capacity     Where
 135.66, 75.81                    21           north band above ``l2``
 ================================ ============ ==========================
 
-Four of the six lie in gcells that straddle a buffer macro's pin edge, where
-the macro covers most of the gcell and the pins leave on M4. The 0.57 um
-gcells and the 0.054 um sites meet only every 5.13 um, so the macro edges
-cannot be put on gcell boundaries without moving the banks by up to 2.5 um.
-The overflow is still open after three attempts (empty mouth rows, the wider
-B channel and the whole final route), with its best figure of 6 tracks.
+Three of the six lie in the last gcell over ``l2``'s bank 3 before its pin
+edge: the macro covers the whole width of that gcell, and its pins lie 0.10 um into the
+next one. One straddles the pin edge of bank 0, which covers 0.40 um of the
+0.57 um gcell. Over a bank the macro blocks M1 to M4, so M6 is the only
+horizontal layer there, and route-7's guides fill it with 7 to 9 nets in
+every gcell row across bank 3, half of them with no pin in the macro row.
+The 0.57 um gcells and the 0.054 um sites meet only every 5.13 um, so the
+macro edges cannot be put on gcell boundaries without moving the banks by up
+to 2.5 um. The overflow is still open after three attempts (empty mouth rows,
+the wider B channel and the whole final route), with its best figure of 6
+tracks.
+
+Later trials (runs/overflow_trials.rst) routed route-7's design again with
+more rounds, other reserves, M6 obstructions over the banks and a share taken
+off M6 over the macros, and placed it again with the space under each table
+macro kept empty (``keep_under_tables``, off in the flow). They gave 2 to 9
+tracks, and 0 only with the M4 and M6 reserves removed, which changes only
+the capacity that the count is made against and is not taken as a fix. The
+gcells over ``l2``'s bank 3 came back in every trial that overflowed.
 
 The crossbar's five 260-bit buses cross every slice boundary. The flow counts
 the nets whose routes cross each boundary on each horizontal layer

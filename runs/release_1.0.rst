@@ -169,7 +169,31 @@ What is open
   requirements' estimate as a macro's whole power. The own IR map stands in.
 * The partial-load power ratio, 46.41% against 35%, after three recorded
   attempts (runs/partial_load_attempts.rst).
-* Global route overflow, 6 tracks, after three attempts (runs/route_7.rst).
+* Global route overflow, 6 tracks, after three attempts (runs/route_7.rst)
+  and the trials of runs/overflow_trials.rst.
 * Egress pool entries 5 and 6 never fill in normal operation (design review
   row 29).
 * Mutant 11 survives in sign-off and is proved equal by SBY.
+
+Checks run again on the release layout
+--------------------------------------
+
+Two checks were run again on route-7 in the working tree, whose final DEF is
+the one of signoff-7, after the sign-off command's guide on closing a flow
+was revised:
+
+* run ir-retry: ``signoff run signoff/pfu.toml -j 4 --only power,ir`` with
+  signoff 1.6d, the version of signoff-7. ``power`` passed at 260.09 mW, and
+  ``ir`` read 4.4589% at the ``l3`` table macro and 4.1747% at a ``fab``
+  buffer macro, the figures of signoff-7 to the last digit, so the two rows
+  stay ``tool:`` rows. The verdict was SIGNOFF PARTIAL, as for any ``--only``
+  run;
+* run views-4: ``make views-check`` (commit 61033e9) with a new check that
+  holds the three timing views to the order of their corners. The guide
+  warns that a view written with several corners loaded can carry the slow
+  corner's delays as the fast view's. The flow writes each view in a session
+  of its own and without the input driving cell, and the check reads every
+  delay table of the three views (5,580 each): typical lies below slow by a
+  mean ratio of 0.73 (at most 0.78), and fast below typical by 0.79 (at most
+  0.83). A fast view made from the slow one, its bad case, fails on all 5,580
+  tables. 20 of 20 checks passed, 8 bad-input cases among them.

@@ -46,3 +46,10 @@ signoff-6,f5e8c04,sign-off,,,,6,0,,make signoff on a clean checkout of route-7 b
 views-3,c895393,hand-off views,,,,,,,make views and views-check on the route-7 layout: 18 checks pass; 7 bad-input cases fail as they must; port slacks all positive at all three corners
 signoff-7,56cc750,sign-off,13.3,0,6.0,6,0,13368,release 1.0: make signoff SIGNOFF_JOBS=7 on a clean checkout of route-7 (DEF identical): SIGNOFF OPEN with only ir open (4.46%/4.17%; tool rows); own checks 9 pass, power-ratios open (idle 6.41%, partial 46.41%); own IR map 2.29%/1.82%; gated 97.22%, SLVT 19.23%; 260.1 mW (187.1 SRAM Liberty); 56674 cells
 release-1.0,56cc750,sign-off --release,13.3,0,6.0,6,0,13368,signoff run --release -j 7 on the same build: SIGNOFF FAIL (27 passed; failed: ir, the two drop rows); record check agrees with signoff-7's 23 figures
+views-4,61033e9,hand-off views,,,,,,,make views-check on route-7's views with the new corner-order check: 20 checks pass (8 bad-input cases fail as they must); fast below typical below slow on all 5580 delay tables
+ir-retry,8af804e,sign-off --only power ir,,,,,,,signoff run --only power ir -j 4 on route-7 with signoff 1.6d: power passes (260.09 mW); ir open at 4.4589% VDD and 4.1747% VSS as in signoff-7; SIGNOFF PARTIAL
+layout-p1,8af804e,global route,1.97,0,8.77,6,,,route-7's scripts with -routability_driven on both placements (for this run only): placement identical to route-7; first route 5; not kept
+gr-trials,49a4605,global route,,,,5,,,make flow-groute-trial on route-7's repaired design: whole reroute 5; up to 100 rounds 5; M6 reserve 0 3; M4 and M6 reserves 0 0; M6 region share 0.2 over macros 2308; M6 obstruction 1 row in 6 over banks 4; 1 in 4 9 (runs/overflow_trials.rst)
+gr-origin,49a4605,global route,,,,5,,,as gr-trials with -grid_origin {0 240} added for this run only: gcells unchanged; 5
+layout-u0,49a4605,global route,-5.31,-25.87,4.88,2,,,keep_under_tables 1 with the tap-row fault (top 0.6 um under each table empty): first route 3; not taken
+layout-u1,ceb878a,global route,-20.08,-193.64,-3.84,7,,,keep_under_tables 1 (whole space under each table empty): first route 4; after repair 29; not taken

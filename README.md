@@ -43,14 +43,14 @@ and signoff/pending lists every open row with its figure
 | DRC, LVS, routing, electrical, crossings, gate-level runs (memory BIST included), RTL check, equivalence | clean | pass | signoff-7, 56cc750 |
 | Constraint audit (sdc, clocks, constrained, exceptions) | clean | pass | signoff-7, 56cc750 |
 | AXI readies and valids in an AXI reset | none taken | 0 of 16 cases taken | signoff-7 (`axi-reset-holdoff`), 56cc750 |
-| Global route overflow | none | 6 tracks (open after three attempts; detailed routing clean) | route-7, 3843798 |
+| Global route overflow | none | 6 tracks (open after three attempts and later trials; detailed routing clean) | route-7, 3843798 |
 | Scan chains | 16, balanced | 1,103 to 1,104 flops, one lockup latch, all 16 shift | signoff-7 (`scan-final`), 56cc750 |
 | SLVT share | at most 28% | 19.2% (routed) | signoff-7 (`gating-share`), 56cc750 |
 | Flops behind clock gates | at least 95% | 97.2% (routed) | signoff-7 (`gating-share`), 56cc750 |
 | Idle power ratio | at most 15% | 6.4% | signoff-7 (`power-ratios`), 56cc750 |
 | Partial-load power ratio | at most 35% | 46.4% (open; 45.4% at best in three attempts on route-4) | signoff-7 (`power-ratios`), 56cc750 |
 | Static IR drop at 1.25 times full load, SRAMs at the requirements' estimate | at most 3% | 2.29% VDD, 1.82% VSS | signoff-7 (`ir-map`), 56cc750 |
-| Static IR drop, sign-off's load (SRAM Liberty power) | at most 2.4% | 4.46% VDD, 4.17% VSS (open, a fault of the command) | signoff-7, 56cc750 |
+| Static IR drop, sign-off's load (SRAM Liberty power) | at most 2.4% | 4.46% VDD, 4.17% VSS (open, a fault of the command; the same when run again in ir-retry) | signoff-7, 56cc750 |
 
 Memory BIST on the final netlist: sign-off's gate-level check ran the bench's
 `mbist` run (March C- over all 25 macros) and `mbist_fault` run (one bit of an
@@ -83,10 +83,13 @@ RTL on their own layouts only and are kept as patches in runs/.
 - The partial-load ratio is 46.4% against 35%. Two of five ports at line
   rate already move 40% of the beats, and three attempts at the largest shares
   of the rest moved it by at most 0.3 points (runs/partial_load_attempts.rst).
-- Global route leaves 6 tracks of overflow, four of them in gcells that
-  straddle the pin edges of `l2`'s banks, where detailed routing is clean.
-  Three attempts (empty mouth rows, wider B channels, a whole final global
-  route) took it from 11 to 6 (runs/route_7.rst).
+- Global route leaves 6 tracks of overflow, most of them over `l2`'s bank 3
+  beside its pin edge, where M6 is the only horizontal layer and the crossbar
+  fills it; detailed routing is clean. Three attempts (empty mouth rows,
+  wider B channels, a whole final global route) took it from 11 to 6
+  (runs/route_7.rst). Later trials of the router's capacity and a keep-out
+  under the table macros gave 2 to 9 tracks, and 0 only with the M4 and M6
+  reserves removed, which is not taken as a fix (runs/overflow_trials.rst).
 - The bench found that egress pool entries 5 and 6 never fill in normal
   operation (design review, row 29).
 - Mutant 11 (the core reset synchronizer's output stuck at 1 on `release_q`)
