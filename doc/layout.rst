@@ -720,3 +720,44 @@ overlaps, leaves the grid or faces its pins away from a shared channel, a row
 or cell in a keep-out, a chain count, balance, clock mix or synchronizer end
 that misses the scan rules, and signal wires above M7. It also holds the
 settings themselves to these targets.
+
+Sign-off's closing notes
+------------------------
+
+The sign-off command's notes on closing a flow (``signoff help closing``)
+list traps met between a stock flow and sign-off. Those for ASAP7 and for
+every kit that bear on this flow, and where the flow meets them, as read in
+its scripts and settings on commit d26c734:
+
+=============================================== =============================================
+Note                                            In this flow
+=============================================== =============================================
+repair at the slow and the fast corner          from the clock tree on, each stage loads both
+                                                (``open_stage ... {slow fast}``)
+a final report that reads one SPEF for all      ``final.tcl`` and ``eco.tcl`` read the SPEF
+corners is off at the fast corner               for each corner (``read_spef -corner``)
+a block's timing views written with several     each view in a session with its corner alone,
+corners loaded, or with the input driving       from constraints without ``set_driving_cell``;
+cell in the clock arcs                          the views check holds the three views to the
+                                                order of their corners (run views-4)
+a clock gate with its enable held at 1 leaves   the flow times one set of constraints with
+its registers untimed in the flow               ``scan_en`` and ``test_mode`` free
+                                                (``free_mode_pins``)
+M8 and M9 carry no resistance in the platform   ``set_layer_rc`` gives them 8.4e-3 and
+                                                8.9e-3 (``upper_layer_resistance``)
+via spacing between M6 and M7 and between M8    ``add_pdn_connect -cut_pitch`` 0.078 and
+and M9 straps                                   0.114 um (``cut_pitch``)
+every flop mapped to ``DFFHQx4``, which has no  the flow may not add ``DFFHQx4``,
+scan twin                                       ``DFFLQx4`` or a plain QN flop, and the scan
+                                                stage swaps every DFFHQN and DFFLQN flop for
+                                                SDFH and SDFL
+clock wires estimated at the platform's value   ``set_wire_rc -clock -layer M5``
+SRAMs on a macro tree clocked before the flops  their clock pins are taken off before the
+                                                tree and hung on the register tree after
+a chain that ends on a synchronizer's first     the stitching skips them; ``make flow-check``
+stage, and chains that change clock             fails on one; one lockup latch (``DLLx1``)
+a bump's width on the thin M9                   feed points across each bump's 16 um pad
+=============================================== =============================================
+
+The notes on partitions, pad rings, IHP and sky130 do not apply to this flat
+ASAP7 block.
