@@ -83,9 +83,9 @@ RTL on their own layouts only and are kept as patches in runs/.
 - The partial-load ratio is 46.4% against 35%. Two of five ports at line
   rate already move 40% of the beats, and three attempts at the largest shares
   of the rest moved it by at most 0.3 points (runs/partial_load_attempts.rst).
-- Global route leaves 6 tracks of overflow, most of them over `l2`'s bank 3
-  beside its pin edge, where M6 is the only horizontal layer and the crossbar
-  fills it; detailed routing is clean. Three attempts (empty mouth rows,
+- Global route leaves 6 tracks of overflow, four of them over `l2`'s banks 3
+  and 0 at their pin edges, where M6 is the only horizontal layer and the
+  crossbar fills it; detailed routing is clean. Three attempts (empty mouth rows,
   wider B channels, a whole final global route) took it from 11 to 6
   (runs/route_7.rst). Later trials of the router's capacity and a keep-out
   under the table macros gave 2 to 9 tracks, and 0 only with the M4 and M6
