@@ -111,6 +111,7 @@ tools/README.rst, Verilator, OpenROAD and, for `make model`, Debian's `rumur`.
 | `make bench` | sign-off's lock, design and bench checks |
 | `make synth`, `make equivalence` | synthesis and its proof against the RTL |
 | `make flow-groute` | layout through global route |
+| `make flow-groute-trial TRIAL=NAME ...` | routes the saved global route design again with one change to the router's capacity, for trials (flow/groute_trial.tcl) |
 | `make flow-check` | holds the placed design and the flow's settings to the floorplan and scan targets |
 | `make early`, `make early-synth` | sign-off's early check on the placed DEF, or on the synthesized netlist |
 | `make model` | the Murphi models (outside CI) |
