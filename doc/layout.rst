@@ -484,8 +484,10 @@ Later trials (runs/overflow_trials.rst) routed route-7's design again with
 more rounds, other reserves, M6 obstructions over the banks and a share taken
 off M6 over the macros, and placed it again with the space under each table
 macro kept empty (``keep_under_tables``, off in the flow). They gave 2 to 9
-tracks, and 0 only with the M4 and M6 reserves removed, which changes only
-the capacity that the count is made against and is not taken as a fix. The
+tracks. Without the M4 and M6 reserves the saved design routes with none,
+but the whole stage with its repairs leaves 1 (run layout-r0), and that
+changes only the capacity that the count is made against, so it is not
+taken as a fix. The
 gcells over ``l2``'s bank 3 came back in every trial that overflowed.
 
 The crossbar's five 260-bit buses cross every slice boundary. The flow counts

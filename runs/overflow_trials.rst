@@ -71,10 +71,16 @@ and 6 at the end, as route-7. Neither change is kept.
 * The placer's routing estimate stayed under its target, so the
   routability-driven placement swelled no cell and placed every cell where
   route-7 has it.
-* Only removing the M4 and M6 reserves gives no overflow. That changes only
-  the capacity that the count is made against: every edge over it had free
-  tracks before, and the detailed router already closes clean with the
-  reserves (runs/route_7.rst). It is not taken as a fix.
+* Only removing the M4 and M6 reserves gives no overflow on the saved
+  design. That changes only the capacity that the count is made against:
+  every edge over it had free tracks before, and the detailed router already
+  closes clean with the reserves (runs/route_7.rst). Run layout-r0 took the
+  whole global route stage, repairs included, and the rest of the flow from
+  route-7's clock tree with both reserves at 0: the first route read 0 tracks
+  and the last 1, detailed routing closed clean from 7,523 violations in its
+  first pass (route-7: 7,172), and the flow ended at +7.56 ps setup and
+  +6.84 ps hold (route-7: +6.94 and +6.65). So even without the reserves the
+  repairs leave an edge over, and it is not taken as a fix.
 
 Placement trials
 ----------------
@@ -103,8 +109,9 @@ Reading
 
 A change as small as layout-u0's, 0.6 um of blockage under each table, moved
 the overflow from 6 to 2 tracks and the setup slack by 7 ps, and the full
-keep-out moved it back to 7. Across all trials it lies between 2 and 9
-tracks, and the gcells at ``l2``'s bank 3 return in all but one. The overflow
+keep-out moved it back to 7. Across all trials with the reserves it lies
+between 2 and 9 tracks, and the gcells at ``l2``'s bank 3 return in every
+one of them. The overflow
 therefore follows the load of M6 over the banks beside the busiest crossbar
 boundary, and no trial removed that load. It stays open at route-7's 6
 tracks, which is the figure of the release layout; layout-u0's 2 tracks came

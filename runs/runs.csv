@@ -53,3 +53,4 @@ gr-trials,49a4605,global route,,,,5,,,make flow-groute-trial on route-7's repair
 gr-origin,49a4605,global route,,,,5,,,as gr-trials with -grid_origin {0 240} added for this run only: gcells unchanged; 5
 layout-u0,49a4605,global route,-5.31,-25.87,4.88,2,,,keep_under_tables 1 with the tap-row fault (top 0.6 um under each table empty): first route 3; not taken
 layout-u1,ceb878a,global route,-20.08,-193.64,-3.84,7,,,keep_under_tables 1 (whole space under each table empty): first route 4; after repair 29; not taken
+layout-r0,a01aed3,routed,7.56,0,6.84,1,0,,route-7's clock tree stage on with the M4 and M6 global route reserves at 0 (for this run only): first route 0; final 1; detailed route clean from 7523 violations; not taken

@@ -88,8 +88,9 @@ RTL on their own layouts only and are kept as patches in runs/.
   crossbar fills it; detailed routing is clean. Three attempts (empty mouth rows,
   wider B channels, a whole final global route) took it from 11 to 6
   (runs/route_7.rst). Later trials of the router's capacity and a keep-out
-  under the table macros gave 2 to 9 tracks, and 0 only with the M4 and M6
-  reserves removed, which is not taken as a fix (runs/overflow_trials.rst).
+  under the table macros gave 2 to 9 tracks; without the M4 and M6 reserves
+  the saved design routes with none, but the repairs leave 1, and that is
+  not taken as a fix (runs/overflow_trials.rst).
 - The bench found that egress pool entries 5 and 6 never fill in normal
   operation (design review, row 29).
 - Mutant 11 (the core reset synchronizer's output stuck at 1 on `release_q`)
