@@ -18,10 +18,11 @@ flow's own stage scripts with ``keep_under_tables`` set to 1.
 Where the overflow lies
 -----------------------
 
-In route-7 and in every whole reroute of its design, three or four of the
+In route-7 and in every whole reroute of its design, two or three of the
 overflowing gcell edges lie in the column x = 111.15 to 111.72 um, the last
-gcell over ``l2``'s bank 3 before its pin edge (111.82 um), one at the pin
-edge of ``l2``'s bank 0 and one or two in the north and south bands. Over a
+gcell over ``l2``'s bank 3 before its pin edge (111.82 um). In route-7 one
+more lies at the pin edge of ``l2``'s bank 0; the rest lie in the north and
+south bands. Over a
 bank the buffer macro blocks M1 to M4, so M6 is the only horizontal layer
 there, with 7 to 8 tracks a gcell after its 10% reserve. The guides of
 route-7 fill it: 7 to 9 nets in every gcell row over the whole width of
@@ -98,8 +99,8 @@ stage; slack in ps from the flow's report at global route, slow corner for
 setup and fast for hold. The keep-out of layout-u0 cut the blockage around
 each tap row, and a tap column crosses the space in every row, so only the
 top 0.6 um under each table stayed empty; ceb878a cuts it around the taps'
-x spans. Layout-u1 keeps the 92.6 um2 under each table empty through every
-stage. Its reroute after the repairs read 29 tracks and its final route 7.
+x spans. Layout-u1 keeps the space under each table (5.51 by 16.8 um, less
+any tap column) empty through every stage. Its reroute after the repairs read 29 tracks and its final route 7.
 Its setup fell by 22 ps on the allocator's grant loop, which the new
 placement moved, and its worst hold path, into a buffer macro of ``l3``,
 missed by 3.84 ps. The overflow at ``l2``'s bank 3 stayed.
@@ -111,8 +112,7 @@ A change as small as layout-u0's, 0.6 um of blockage under each table, moved
 the overflow from 6 to 2 tracks and the setup slack by 7 ps, and the full
 keep-out moved it back to 7. Across all trials with the reserves it lies
 between 2 and 9 tracks, and the gcells at ``l2``'s bank 3 return in every
-one of them. The overflow
-therefore follows the load of M6 over the banks beside the busiest crossbar
+one of them. The overflow therefore follows the load of M6 over the banks beside the busiest crossbar
 boundary, and no trial removed that load. It stays open at route-7's 6
 tracks, which is the figure of the release layout; layout-u0's 2 tracks came
 with a setup loss, from a blockage whose effect is not understood, and would
