@@ -32,6 +32,25 @@ foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
 }
 puts "place: [llength $mouths] partial blockages at channel mouths"
 
+# CHANNELS
+# Between its mouths a channel holds the pins of one or two banks, and the
+# placer filled it to 60% and more. Global route then overflowed on M6 beside
+# the densest channels, since M6 is the only horizontal layer over a bank, so
+# the cell density inside the channels is capped as well. The spans between a
+# bank 0 and the next slice's bank 3 take in the table macro and the space
+# under it.
+set channels 0
+foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
+    set x0 [lindex $left 1]
+    set x1 [lindex $right 0]
+    if {$x1 - $x0 < $overhang} continue
+    set blockage [odb::dbBlockage_create $block $x0 $row_bottom $x1 $row_top]
+    $blockage setMaxDensity [expr {100.0 * $channel_density}]
+    lappend mouths $blockage
+    incr channels
+}
+puts "place: $channels partial blockages inside the channels"
+
 # The rows right at a mouth stay empty through every later stage, so that the
 # wires turning out of the channel there find M2 and M4 free of pins. The
 # blockage stops short of each tap, which the placement check would fail.

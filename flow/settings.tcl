@@ -86,6 +86,7 @@ set mode_select_cells {*u_port.bist_sel_q*}
 set mouth_depth 5.4                      ;# below and above the macro row
 set mouth_overhang 2.16                  ;# past the macro edges on each side
 set mouth_density 0.4
+set channel_density 0.35
 set mouth_keepout 0.54                    ;# rows kept empty at each mouth, through every stage
 set keep_under_tables 0                  ;# 1 keeps the space under each table macro empty (trial layout-u1)
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFHQN* DFFLQN*}
