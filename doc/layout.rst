@@ -25,7 +25,7 @@ a margin of 1.08 um on each side) has a ratio of 2.5 with the long edge
 north. The height is rounded to whole rows (0.27 um) and the width to five
 times the site (0.27 um), so that every slice starts on a site.
 
-For the netlist of route-7:
+For the netlist of route-7 and route-8:
 
 =============================== ==============================
 Figure                          Value
@@ -400,7 +400,7 @@ placement of the synthesized netlist"), so the flow leaves them free. Router
 fences cannot do it either, since a fence is closed to every cell outside its
 group and synthesis names registers only.
 
-Four things are done for the routes:
+Five things are done for the routes:
 
 * Partial blockages of 40% density cover the mouths of the channels between
   the buffer macros, 5.4 um deep above and below the row and 2.16 um past the
@@ -408,6 +408,13 @@ Four things are done for the routes:
   east or west on M2 and M4, and the first placement packed those mouths. The
   blockages guide global placement only and are removed before legalization,
   which would take them for hard ones.
+* Partial blockages of 35% density cover each channel between two buffer
+  macros over the row's height, the table macro and the space under it
+  included. A channel's wires already fill its vertical tracks with the pins
+  of one or two banks, and each cell placed there adds wires that must turn
+  east or west inside the row, where only M6 passes over the banks. The
+  placer had filled the channels to 38% to 72%, and now leaves 19% to 40%
+  (run route-8).
 * Two rows at each mouth (0.54 um above and below the macro row, over the
   same width) are kept empty by hard blockages through every stage, stopping
   short of each tap, so that repair cannot fill them again (run route-6).
@@ -456,7 +463,7 @@ the first global route of the same netlist from 8 tracks to 2 (trial
 layout-b1). The repairs at global route add buffers, and the incremental
 reroute after them stopped with 14 tracks, where a whole route of the
 repaired design leaves 7 (trial layout-b2), so the guides now come from a
-whole route. Route-7 reads 5 tracks at the first route and 6 at the last,
+whole route. Route-7 read 5 tracks at the first route and 6 at the last,
 3 on M4 and 3 on M6, with detailed routing clean:
 
 ================================ ============ ==========================
@@ -476,9 +483,8 @@ horizontal layer there, and route-7's guides fill it with 7 to 9 nets in
 every gcell row across bank 3, half of them with no pin in the macro row.
 The 0.57 um gcells and the 0.054 um sites meet only every 5.13 um, so the
 macro edges cannot be put on gcell boundaries without moving the banks by up
-to 2.5 um. The overflow is still open after three attempts (empty mouth rows,
-the wider B channel and the whole final route), with its best figure of 6
-tracks.
+to 2.5 um. After three attempts (empty mouth rows, the wider B channel and
+the whole final route) the overflow stood at 6 tracks.
 
 Later trials (runs/overflow_trials.rst) routed route-7's design again with
 more rounds, other reserves, M6 obstructions over the banks and a share taken
@@ -487,25 +493,33 @@ macro kept empty (``keep_under_tables``, off in the flow). They gave 2 to 9
 tracks. Without the M4 and M6 reserves the saved design routes with none,
 but the whole stage with its repairs leaves 1 (run layout-r0), and that
 changes only the capacity that the count is made against, so it is not
-taken as a fix. The
-gcells over ``l2``'s bank 3 came back in every trial that overflowed.
+taken as a fix. The gcells over ``l2``'s bank 3 came back in every trial
+that overflowed.
+
+Route-8 found the cause in the channels beside those gcells. Route-7's
+tightest area was channel A of ``l2``, at 117% of what detailed routing can
+fill, with 61 registers and 57% of its area in cells. With the cell density
+inside the channels capped at 35%, global route ends with no overflow after
+the first and the final route, and 1.2% of the die stays above 100%, against
+3.4% before (runs/route_8.rst). Caps of 25% and 45% left 4 tracks each, so
+the figure of 0 has little margin and may move with the netlist.
 
 The crossbar's five 260-bit buses cross every slice boundary. The flow counts
 the nets whose routes cross each boundary on each horizontal layer
-(``10_groute.crossbar.rpt``):
+(``10_groute.crossbar.rpt``, run route-8):
 
 ========== ========== ========== ==========
 Boundary   M2         M4         M6
 ========== ========== ========== ==========
-52.33 um   19.5%      40.9%      47.0%
-103.57 um  23.8%      46.2%      57.9%
-154.82 um  24.1%      48.0%      56.2%
-206.06 um  22.8%      38.3%      42.3%
+52.27 um   16.9%      38.7%      38.0%
+103.46 um  23.1%      48.6%      47.7%
+154.66 um  24.3%      46.4%      49.2%
+205.85 um  20.3%      36.1%      37.9%
 ========== ========== ========== ==========
 
 The figures are shares of the layer's tracks over the whole core height,
 supply straps and macro blockages included. The middle cuts carry the most,
-about 1,900 nets on M4 and M6 together.
+about 1,780 nets on M4 and M6 together.
 
 Timing in all modes
 -------------------
@@ -609,31 +623,35 @@ extracts the parasitics (``pfu.spef``) and writes the final timing reports.
 Results
 -------
 
-Worst slack in ps over both corners on the layout of run route-7; TNS was 0
+Worst slack in ps over both corners on the layout of run route-8; TNS was 0
 wherever the slack is positive.
 
 ==================== ======= ========= ======= ===============================
 Stage                Setup   TNS       Hold    Wires
 ==================== ======= ========= ======= ===============================
-8 detail             +9.5    0         (ideal) placement estimate
-9 cts                +10.0   0         +9.8    placement estimate
-10 groute, first     -48.4   -2505     -9.7    global routes, before repair
-10 groute            +2.0    0         +8.8    global routes
-12 eco, routed       +6.9    0         +6.7    extracted, before the round
-12 eco               +6.9    0         +6.7    nothing left to repair
-13 final             +6.9    0         +6.7    extracted, ``func``
+8 detail             +7.4    0         (ideal) placement estimate
+9 cts                -31.6   -468      +8.2    placement estimate
+10 groute, first     -23.7   -1068     -0.6    global routes, before repair
+10 groute            +0.9    0         +8.6    global routes
+12 eco, routed       +7.3    0         +9.1    extracted, before the round
+12 eco               +7.3    0         +9.1    nothing left to repair
+13 final             +7.3    0         +9.1    extracted, ``func``
 ==================== ======= ========= ======= ===============================
 
-The final slack by corner is +6.9 ps setup and +14.0 ps hold at the slow
-corner, and +145 ps setup and +6.7 ps hold at the fast one. Global route left
-six tracks of overflow, the detailed router no violation and the antenna check
-nothing. Cell utilization is 71.5% after the routing repair, from 56% at the
+The final slack by corner is +7.3 ps setup and +11.7 ps hold at the slow
+corner, and +129 ps setup and +9.1 ps hold at the fast one. Global route left
+no overflow, the detailed router no violation and the antenna check
+nothing. Cell utilization is 71.0% after the routing repair, from 56% at the
 floorplan. The SRAMs' timing views are typical only, so paths into and out of
-them are estimates. The worst setup path is the allocator's grant loop, as on
-every layout. Route-6 had +14.6 ps there. The netlist that synthesis made
-after the AXI reset change read +3.0 ps on route-6's scripts (trial
-route-7a), so the loss comes with the new netlist, not with the channel and
-grid changes of route-7.
+them are estimates. The worst setup path runs from ``l2``'s table macro to its
+ingress occupancy flags, and the allocator's grant loop, the worst path on
+every layout before route-8, has +9.6 ps. At the clock tree stage the worst
+path is a table read into a slice gate's enable, which repair at global route
+closes. Route-7 ended at +6.9 ps and +6.7 ps, on the grant loop, and
+route-6 had +14.6 ps there. The netlist that synthesis made after the AXI
+reset change read +3.0 ps on route-6's scripts (trial route-7a), so that
+loss came with the new netlist, not with the channel and grid changes of
+route-7.
 
 Sign-off's slack and electrical groups pass on this layout in all three modes
 at all three corners, with a worst setup slack of +13.3 ps (slow) and a worst

@@ -113,14 +113,18 @@ the overflow from 6 to 2 tracks and the setup slack by 7 ps, and the full
 keep-out moved it back to 7. Across all trials with the reserves it lies
 between 2 and 9 tracks, and the gcells at ``l2``'s bank 3 return in every
 one of them. The overflow therefore follows the load of M6 over the banks beside the busiest crossbar
-boundary, and no trial removed that load. It stays open at route-7's 6
-tracks, which is the figure of the release layout; layout-u0's 2 tracks came
-with a setup loss, from a blockage whose effect is not understood, and would
-need a new whole sign-off.
+boundary, and no trial removed that load. It stayed open at route-7's 6
+tracks, which is the figure of release 1.0; layout-u0's 2 tracks came
+with a setup loss, from a blockage whose effect was not understood then.
 
-What limits it: over the macro row, the buffer macros leave M6 as the only
-horizontal layer, and at the ``l1`` to ``l2`` boundary the crossbar and the
-read data fill it. A lasting fix needs more horizontal room there (another
-macro row height or pin order) or less crossbar traffic through the row,
-which are changes of the floorplan that would need a new layout, timing
-closure and whole sign-off.
+At that point the reading was that only a change of the floorplan (another
+macro row height or pin order) or less crossbar traffic through the row
+would remove it.
+
+Layout-u0's result pointed elsewhere: the cells near the macro row, not the
+through traffic, decided the figure. Route-8 took that up. Route-7's
+tightest area lay in channel A of ``l2``, next to the overflowing gcells over
+bank 3, and the placer had filled the channels to 38% to 72% of their area.
+With the cell density inside the channels capped at 35% for global
+placement, global route ends with no overflow after the first and the final
+route (runs/route_8.rst).

@@ -54,3 +54,6 @@ gr-origin,49a4605,global route,,,,5,,,as gr-trials with -grid_origin {0 240} add
 layout-u0,49a4605,global route,-5.31,-25.87,4.88,2,,,keep_under_tables 1 with the tap-row fault (top 0.6 um under each table empty): first route 3; not taken
 layout-u1,ceb878a,global route,-20.08,-193.64,-3.84,7,,,keep_under_tables 1 (whole space under each table empty): first route 4; after repair 29; not taken
 layout-r0,a01aed3,routed,7.56,0,6.84,1,0,,route-7's clock tree stage on with the M4 and M6 global route reserves at 0 (for this run only): first route 0; final 1; detailed route clean from 7523 violations; not taken
+layout-c25,089cf5b,global route,10.02,0,2.90,4,,,trial from route-7's scan stage with channel_density 0.25 (for this run only): first route 2; not taken (runs/route_8.rst)
+layout-c45,089cf5b,global route,7.38,0,8.89,4,,,trial from route-7's scan stage with channel_density 0.45 (for this run only): first route 2; not taken
+route-8,089cf5b,final,7.25,0,9.06,0,0,,channels capped at 35% cell density in global placement; global route first 0 and final 0; detailed route clean from 6481 violations; final DEF identical to the 0.35 trial's

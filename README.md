@@ -10,7 +10,7 @@ and runs memory BIST over all 25 macros. It is one flat ASAP7 block of
 
 ![Floorplan](doc/images/pfu_floorplan.png)
 
-The floorplan of layout route-7, the layout of release 1.0: standard cells coloured by port slice (`l0`
+The floorplan of layout route-8: standard cells coloured by port slice (`l0`
 to `fab` west to east, under their pins on the north edge), allocator,
 crossbar and control, the macro row with the 25 SRAMs, and the AXI4-Lite,
 clock, reset and test pins at the south middle. It is written by
