@@ -321,7 +321,6 @@ Target                                Result                Limit          Run
 ===================================== ===================== ============== =============
 sign-off's IR drop, VDD and VSS       4.46% and 4.17%       2.4%           signoff-7
 partial-load power ratio              46.4%                 35%            signoff-7
-global route overflow                 6 tracks              none           route-7
 ===================================== ===================== ============== =============
 
 Sign-off's drop is taken at the SRAMs' Liberty power, 187 of its 260 mW,
@@ -329,8 +328,6 @@ where the requirements give 24 mW, and the own IR map at the requirements'
 load passes on both rails (2.29% and 1.82% against 3% at 1.25 times, run
 signoff-7). The partial-load ratio misses because two of five ports at line
 rate already move 40% of the beats (Cantan-PFU design specification, Power).
-Detailed routing is clean
-despite the global route overflow.
 
 Hand-off views
 --------------

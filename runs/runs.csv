@@ -57,3 +57,5 @@ layout-r0,a01aed3,routed,7.56,0,6.84,1,0,,route-7's clock tree stage on with the
 layout-c25,089cf5b,global route,10.02,0,2.90,4,,,trial from route-7's scan stage with channel_density 0.25 (for this run only): first route 2; not taken (runs/route_8.rst)
 layout-c45,089cf5b,global route,7.38,0,8.89,4,,,trial from route-7's scan stage with channel_density 0.45 (for this run only): first route 2; not taken
 route-8,089cf5b,final,7.25,0,9.06,0,0,,channels capped at 35% cell density in global placement; global route first 0 and final 0; detailed route clean from 6481 violations; final DEF identical to the 0.35 trial's
+signoff-8a,8657219,sign-off,,,,0,,,make signoff SIGNOFF_JOBS=7 on a clean checkout of route-8 (final DEF identical): crossings failed 7 of 8 (the other entry for rst_n matched nothing; route-8's repair rebuilt the test-mode reset bypass so that the case analysis blocks it); stopped after 25 minutes
+xing-8,8657219,sign-off --only crossings,,,,,,,signoff run --only crossings on the same build without that entry: 7 of 7 pass; entry removed in a6c17d1

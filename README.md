@@ -38,12 +38,12 @@ and signoff/pending lists every open row with its figure
 | Outline | at most 26,700 um2 | 26,692 um2 (258.12 x 103.41 um) | signoff-7, 56cc750 |
 | Coverage, lines and branches | at least 90% | 99.5% and 99.5% | signoff-7, 56cc750 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (survivor 11 proved equal by SBY) | signoff-7, 56cc750 |
-| Setup and hold, routed, flow's extraction | not negative | +6.9 ps and +6.7 ps | route-7, 3843798 |
+| Setup and hold, routed, flow's extraction | not negative | +7.3 ps and +9.1 ps | route-8, 089cf5b |
 | Setup and hold, sign-off, all modes and corners | not negative | +13.3 ps (slow) and +6.0 ps (fast) | signoff-7, 56cc750 |
 | DRC, LVS, routing, electrical, crossings, gate-level runs (memory BIST included), RTL check, equivalence | clean | pass | signoff-7, 56cc750 |
 | Constraint audit (sdc, clocks, constrained, exceptions) | clean | pass | signoff-7, 56cc750 |
 | AXI readies and valids in an AXI reset | none taken | 0 of 16 cases taken | signoff-7 (`axi-reset-holdoff`), 56cc750 |
-| Global route overflow | none | 6 tracks (open after three attempts and later trials; detailed routing clean) | route-7, 3843798 |
+| Global route overflow | none | 0 tracks after the first and the final route | route-8, 089cf5b |
 | Scan chains | 16, balanced | 1,103 to 1,104 flops, one lockup latch, all 16 shift | signoff-7 (`scan-final`), 56cc750 |
 | SLVT share | at most 28% | 19.2% (routed) | signoff-7 (`gating-share`), 56cc750 |
 | Flops behind clock gates | at least 95% | 97.2% (routed) | signoff-7 (`gating-share`), 56cc750 |
@@ -83,14 +83,6 @@ RTL on their own layouts only and are kept as patches in runs/.
 - The partial-load ratio is 46.4% against 35%. Two of five ports at line
   rate already move 40% of the beats, and three attempts at the largest shares
   of the rest moved it by at most 0.3 points (runs/partial_load_attempts.rst).
-- Global route leaves 6 tracks of overflow, four of them over `l2`'s banks 3
-  and 0 at their pin edges, where M6 is the only horizontal layer and the
-  crossbar fills it; detailed routing is clean. Three attempts (empty mouth rows,
-  wider B channels, a whole final global route) took it from 11 to 6
-  (runs/route_7.rst). Later trials of the router's capacity and a keep-out
-  under the table macros gave 2 to 9 tracks; without the M4 and M6 reserves
-  the saved design routes with none, but the repairs leave 1, and that is
-  not taken as a fix (runs/overflow_trials.rst).
 - The bench found that egress pool entries 5 and 6 never fill in normal
   operation (design review, row 29).
 - Mutant 11 (the core reset synchronizer's output stuck at 1 on `release_q`)
