@@ -9,9 +9,10 @@ VSS bumps on M9. These notes give what the chip team needs to place, clock,
 reset, power and test the block. What the ports carry and what the registers
 do is specified in Cantan-PFU interface, and we do not repeat it here.
 
-Unless a figure names another run, the figures below come from run views-3:
-``make views`` and ``make views-check`` on the routed layout of run route-7,
-the layout of release 1.0 and of its whole sign-off run signoff-7.
+Unless a figure names another run, the figures below come from run
+signoff-8, the whole sign-off run of release 1.1 on the routed layout of run
+route-8, whose own checks include ``make views-check`` on the views that
+``make views`` wrote.
 
 Pins
 ----
@@ -166,16 +167,17 @@ each group of ports:
 ======================== ================ ================ ================
 Ports, setup / hold      slow             typical          fast
 ======================== ================ ================ ================
-links, inputs            +107.9 / +85.6   +181.0 / +59.2   +223.3 / +44.6
-links, outputs           +112.2 / +110.7  +184.0 / +76.6   +220.3 / +57.8
-fabric, inputs           +104.3 / +85.9   +164.8 / +56.3   +197.4 / +40.2
-fabric, outputs          +98.0 / +114.7   +153.7 / +79.3   +182.3 / +59.3
-AXI, inputs              +434.4 / +59.0   +499.3 / +38.7   +534.3 / +28.1
-AXI, outputs             +423.4 / +100.7  +490.4 / +69.5   +528.5 / +51.8
+links, inputs            +103.2 / +86.2   +180.0 / +60.4   +223.0 / +50.7
+links, outputs           +113.7 / +104.3  +196.2 / +72.5   +234.7 / +53.7
+fabric, inputs           +108.5 / +93.6   +165.4 / +64.9   +196.3 / +52.2
+fabric, outputs          +104.9 / +101.2  +149.6 / +74.5   +177.6 / +59.1
+AXI, inputs              +433.7 / +62.2   +497.8 / +38.9   +533.7 / +28.0
+AXI, outputs             +420.4 / +105.9  +488.1 / +72.6   +526.8 / +53.5
 ======================== ================ ================ ================
 
-Slack is in ps, from run views-3 (the views of route-7). Sign-off times the
-same budgets on the flat layout in every mode and corner (run signoff-7). Eleven inputs
+Slack is in ps, from the views check of run signoff-8 (the views of
+route-8). Sign-off times the same budgets on the flat layout in every mode and
+corner (run signoff-8). Eleven inputs
 (``s_axi_wdata[31:21]``) are read by no register and nine outputs
 (``s_axi_bresp[0]``, ``s_axi_rresp[0]``, ``s_axi_rdata[31:25]``) are tied, so
 they have no timing arc.
@@ -220,9 +222,9 @@ Macro                        Count  Each           Total
 ``fakeram7_64x21``           5      0.4 mW         2 mW
 ============================ ====== ============== ============
 
-Standard cells draw 73.0 mW at full load at the typical corner (run
-signoff-7, own power checks). Sign-off's own power check counts the macros by
-their Liberty power, 187 mW of 260.1 mW in all (run signoff-7), well above the
+Standard cells draw 73.1 mW at full load at the typical corner (run
+signoff-8, own power checks). Sign-off's own power check counts the macros by
+their Liberty power, 187 mW of 260.5 mW in all (run signoff-8), well above the
 estimates.
 
 IR drop budget
@@ -238,21 +240,21 @@ levels: the chip's share is what the block leaves.
 ================ ==================== ==================== ====================
 Rail             Block, 1.25 times    Limit                Run
 ================ ==================== ==================== ====================
-VDD              16.04 mV (2.29%)     21 mV (3%)           signoff-7
-VSS              12.76 mV (1.82%)     21 mV (3%)           signoff-7
+VDD              16.14 mV (2.31%)     21 mV (3%)           signoff-8
+VSS              12.82 mV (1.83%)     21 mV (3%)           signoff-8
 ================ ==================== ==================== ====================
 
-The block takes 2.29% of VDD and 1.82% of VSS, so the chip's grid and
-package have 0.71 and 1.18 points of the 3% left on the two rails. The worst
+The block takes 2.31% of VDD and 1.83% of VSS, so the chip's grid and
+package have 0.69 and 1.17 points of the 3% left on the two rails. The worst
 VDD pins are the top rows of the north band, farthest from the bumps (run
-signoff-7, own IR map).
+signoff-8, own IR map).
 
 Scan
 ----
 
 Every flop outside the two reset synchronizers is a scan flop, in 16 chains
 from ``scan_in[c]`` to ``scan_out[c]``, of 1,103 to 1,104 flops each (run
-signoff-7, scan-final on route-7). One chain starts with the ``axi_clk`` flops and passes to the
+signoff-8, scan-final on route-8). One chain starts with the ``axi_clk`` flops and passes to the
 ``clk`` flops through one lockup latch. The scan flop has an inverting output
 only, so a chain with an odd number of flops delivers its input inverted.
 
@@ -304,7 +306,7 @@ Address      Register         Access  Fields
 Sign-off times BIST in its own mode (``mbist``) at the functional clocks. The
 bench's gate-level runs, ``mbist`` among them and ``mbist_fault`` with one
 stuck bit that BIST_FAIL must report, run on the routed netlist in sign-off's
-gatesim check, which passed in run signoff-7. Sign-off writes that netlist
+gatesim check, which passed in run signoff-8. Sign-off writes that netlist
 from the final DEF itself. The netlist for gate-level runs outside sign-off,
 the chip's included, is the simulation netlist of the views, ``pfu.v``,
 written from the same final layout: it has no taps, fill or decap, which have
@@ -313,20 +315,20 @@ no simulation models, and no supply ports.
 Open misses
 -----------
 
-The block is not signed off. These misses stand on layout route-7, whose
-whole sign-off run is signoff-7 (release 1.0):
+The block is not signed off. These misses stand on layout route-8, whose
+whole sign-off run is signoff-8 (release 1.1):
 
 ===================================== ===================== ============== =============
 Target                                Result                Limit          Run
 ===================================== ===================== ============== =============
-sign-off's IR drop, VDD and VSS       4.46% and 4.17%       2.4%           signoff-7
-partial-load power ratio              46.4%                 35%            signoff-7
+sign-off's IR drop, VDD and VSS       4.44% and 4.18%       2.4%           signoff-8
+partial-load power ratio              46.5%                 35%            signoff-8
 ===================================== ===================== ============== =============
 
 Sign-off's drop is taken at the SRAMs' Liberty power, 187 of its 260 mW,
 where the requirements give 24 mW, and the own IR map at the requirements'
-load passes on both rails (2.29% and 1.82% against 3% at 1.25 times, run
-signoff-7). The partial-load ratio misses because two of five ports at line
+load passes on both rails (2.31% and 1.83% against 3% at 1.25 times, run
+signoff-8). The partial-load ratio misses because two of five ports at line
 rate already move 40% of the beats (Cantan-PFU design specification, Power).
 
 Hand-off views
@@ -375,8 +377,9 @@ The constraints are the project's per-mode SDC files written out on the
 final layout, so that the port budgets name the register that stands for the
 mean clock arrival and no helper script is needed to read them.
 
-In runs views-1 to views-4 and in signoff-7 every view passed its check and every bad input
-failed its check with the expected messages (the corner order and its bad case from run views-4 on):
+In runs views-1 to views-4, signoff-7 and signoff-8 every view passed its
+check and every bad input failed its check with the expected messages (the
+corner order and its bad case from run views-4 on):
 
 =============================== ====================================================
 Bad input                       Failure

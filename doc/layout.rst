@@ -654,8 +654,9 @@ loss came with the new netlist, not with the channel and grid changes of
 route-7.
 
 Sign-off's slack and electrical groups pass on this layout in all three modes
-at all three corners, with a worst setup slack of +13.3 ps (slow) and a worst
-hold slack of +6.0 ps (fast) in run signoff-7. On the first routed layout
+at all three corners, with a worst setup slack of +7.4 ps (slow) and a worst
+hold slack of +8.3 ps (fast) in run signoff-8, against +13.3 ps and +6.0 ps
+on route-7 (run signoff-7). On the first routed layout
 sign-off read a hold path 4.6 ps worse than the flow did, so the flow's hold
 margin is now 10 ps.
 

@@ -87,21 +87,22 @@ credits arrive at the gated egresses, one every 30 to 70 cycles. The partial
 window starts 300 cycles after ``l0`` and ``fab`` begin to send to each other
 at line rate. Both are steady for their whole length.
 
-Results on the routed layout of run route-7 (``pfu_final.def`` and its SPEF,
-from the own checks of the whole sign-off run signoff-7, release 1.0):
+Results on the routed layout of run route-8 (``pfu_final.def`` and its SPEF,
+from the own checks of the whole sign-off run signoff-8, release 1.1):
 
 ============ ================= ========== ====================
 Run          Standard cells    Ratio      Limit
 ============ ================= ========== ====================
-workload     73.00 mW          reference
-idle         4.68 mW           6.41%      at most 15%
-partial      33.88 mW          46.42%     at most 35%
+workload     73.14 mW          reference
+idle         4.94 mW           6.76%      at most 15%
+partial      33.99 mW          46.47%     at most 35%
 ============ ================= ========== ====================
 
-Route-6 read 74.40 mW, 6.32% and 46.54% (run power-5). Route-6 buffers every
-loaded port (2,771 port buffers against 2,566) and carries more hold buffers
-than route-4, which moved the partial ratio up by 0.8 points. The breakdown
-below is that of route-4, on which the attempts were judged.
+Route-7 read 73.00 mW, 6.41% and 46.41% (run signoff-7). Route-6 read 74.40
+mW, 6.32% and 46.54% (run power-5). Route-6 buffers every loaded port (2,771
+port buffers against 2,566) and carries more hold buffers than route-4, which
+moved the partial ratio up by 0.8 points. The breakdown below is that of
+route-4, on which the attempts were judged.
 
 Results on the routed layout of run route-4 (``pfu_final.def`` and its SPEF,
 run power-3):
@@ -221,10 +222,10 @@ standard cells against our 74.2 mW. ``make power-ratios`` prints that figure
 beside ours from ``POWER_SIGNOFF_REPORT`` (by default
 ``build/signoff/pfu/report.json``), and says so when there is none.
 
-The SRAMs' typical Liberty gives 185 mW for the 25 macros in
-``workload`` on the routed layout (run power-3), against the requirements' estimate of
-24 mW at an access every cycle. Neither enters the ratios. The IR analysis
-uses the estimate.
+The SRAMs' typical Liberty gives 185 mW for the 25 macros in ``workload`` on
+the routed layout (run power-3), against the requirements' estimate of 24 mW
+at an access every cycle. Neither enters the ratios. The IR analysis uses the
+estimate.
 
 Static IR drop
 --------------
@@ -257,45 +258,46 @@ one 2 um bin a pixel, coloured by the worst drop in the bin.
 .. image:: images/pfu_ir_map.png
    :alt: Static IR drop of VDD and VSS at 1.25 times full load
 
-Results on the layout of run route-7 (the own checks of run signoff-7),
+Results on the layout of run route-8 (the own checks of run signoff-8),
 against the earlier grids:
 
 ============ =================== =================== =================== ============
 Rail         First grid          Rebuilt grid        Present grid        Limit
-             (power-2, route-3)  (power-3, route-4)  (signoff-7, route-7)
+             (power-2, route-3)  (power-3, route-4)  (signoff-8, route-8)
 ============ =================== =================== =================== ============
-VDD          106.0 mV (15.2%)    22.86 mV (3.27%)    16.04 mV (2.29%)    21 mV (3%)
-VSS          53.8 mV (7.7%)      15.80 mV (2.26%)    12.76 mV (1.82%)    21 mV (3%)
+VDD          106.0 mV (15.2%)    22.86 mV (3.27%)    16.14 mV (2.31%)    21 mV (3%)
+VSS          53.8 mV (7.7%)      15.80 mV (2.26%)    12.82 mV (1.83%)    21 mV (3%)
 ============ =================== =================== =================== ============
 
-Both rails pass, VDD with a margin of 0.7 points and VSS of 1.2. Route-6 read
-16.15 mV (2.31%) and 14.23 mV (2.03%) (run power-5-ir). The present grid adds
-four things to the rebuilt one (runs/grid_strengthening.rst,
-runs/route_7.rst): short M5 straps over the channel rows that ended up to
-4.5 um from a strap of their net, one more M6 and M7 strap at each core edge
-for the net that lay half a pitch further in, M5 straps at 1.08 um over the
-table macros, and M5 straps at the east and west core edges for the nets
-whose outermost strap lay beyond 1.75 um of the row ends. The worst VDD pin
-is a port buffer in the top row of the north band far from the bumps
-(x = 242 um), and the worst VSS pin a clock buffer in the ``l1`` channel of
-the macro row (x = 97 um), with no hot spot standing out in the map.
+Both rails pass, VDD with a margin of 0.7 points and VSS of 1.2. Route-7 read
+16.04 mV (2.29%) and 12.76 mV (1.82%) on the same grid (run signoff-7), and
+route-6 16.15 mV (2.31%) and 14.23 mV (2.03%) (run power-5-ir). The present
+grid adds four things to the rebuilt one (runs/grid_strengthening.rst,
+runs/route_7.rst): short M5 straps over the channel rows that ended up to 4.5
+um from a strap of their net, one more M6 and M7 strap at each core edge for
+the net that lay half a pitch further in, M5 straps at 1.08 um over the table
+macros, and M5 straps at the east and west core edges for the nets whose
+outermost strap lay beyond 1.75 um of the row ends. On route-8 the worst VDD
+pin is a clock buffer in the top row of the north band far from the bumps (x =
+247 um), and the worst VSS pin a filler in the bottom rows of the south band
+(x = 245 um), with no hot spot standing out in the map.
 
 Sign-off's drop check takes each SRAM's power from its Liberty view, 8.2 mW
 for a buffer macro and 4.2 mW for a table macro at full load, 187 mW of the
-260 mW it counts (run signoff-7), against 24 mW for the requirements'
-estimates. It cannot
-take the estimate as a macro's whole power, so its figures are well above the
-requirement's load, and its two drop rows stay open as a fault of the command.
-On route-7 it reads 4.46% on VDD and 4.17% on VSS against 2.4% (run
-signoff-7), worst at the ``l3`` table macro for VDD and at a ``fab`` buffer
-macro for VSS. The grid took these from 5.27% and 7.37% on route-4 and from
-4.64% and 4.27% on route-6, where the worst VDD pin was the ``fab`` table
-macro at the east edge. Route-7 adds M5 straps at the east and west core
-edges.
+261 mW it counts (run signoff-8), against 24 mW for the requirements'
+estimates. It cannot take the estimate as a macro's whole power, so its
+figures are well above the requirement's load, and its two drop rows stay open
+as a fault of the command. On route-8 it reads 4.44% on VDD and 4.18% on VSS
+against 2.4% (run signoff-8), worst at the ``l3`` table macro for VDD and at a
+``fab`` buffer macro for VSS, and on route-7 4.46% and 4.17% (run signoff-7).
+The grid took these from 5.27% and 7.37% on route-4 and from 4.64% and 4.27%
+on route-6, where the worst VDD pin was the ``fab`` table macro at the east
+edge. Route-7 adds M5 straps at the east and west core edges.
 
 The map stands in for sign-off, so it was run once at sign-off's own load on
-the route-6 layout: the macros read with their Liberty (``IR_MACRO_MW=liberty``),
-at 1.0 times, with the same sheet and cut resistances:
+the route-6 layout: the macros read with their Liberty
+(``IR_MACRO_MW=liberty``), at 1.0 times, with the same sheet and cut
+resistances:
 
 ========================= ================ ================ ================
 Run on route-6            Load             VDD              VSS
@@ -316,9 +318,10 @@ points and resistances), it matches sign-off to 0.01 points. So the map's grid
 model and feed are the same as sign-off's, and the difference lies in how the
 two activity runs spread the load over the cells near the worst pins. We keep
 the map's load, which is the one the requirement names, and read its margin
-(2.31% against 3% on route-6, 2.29% on route-7) with this difference in mind.
-The cross-check was not repeated on route-7. If the same 9% applies there,
-the map's 2.29% stands for about 2.5%, still below 3%.
+(2.31% against 3% on route-6, 2.29% on route-7, 2.31% on route-8) with this
+difference in mind. The cross-check was not repeated on route-7 or route-8.
+If the same 9% applies there, the map's 2.31% stands for about 2.5%, still
+below 3%.
 
 Clock-pin slew
 --------------
@@ -333,11 +336,12 @@ Running the checks
 
 ``scripts/power/power.mk`` holds the targets. They need OpenROAD, Verilator,
 Yosys and ImageMagick (``magick``, which turns the map into a PNG). The layout
-files are variables: ``POWER_DEF`` (default ``build/flow/pfu_final.def``), ``POWER_SPEF`` (default
-``build/flow/pfu.spef``, and empty for parasitics estimated from placement) and
-``GATING_NETLIST`` (default the DEF). The figures here come from copies of the
-routed DEF and SPEF taken while the layout was still changing, given as
-``POWER_DEF`` and ``POWER_SPEF``. Every tool run is held to 4 threads.
+files are variables: ``POWER_DEF`` (default ``build/flow/pfu_final.def``),
+``POWER_SPEF`` (default ``build/flow/pfu.spef``, and empty for parasitics
+estimated from placement) and ``GATING_NETLIST`` (default the DEF). The
+figures here come from copies of the routed DEF and SPEF taken while the
+layout was still changing, given as ``POWER_DEF`` and ``POWER_SPEF``. Every
+tool run is held to 4 threads.
 
 ===================== =============================================================
 Target                What it does

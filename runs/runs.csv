@@ -59,3 +59,5 @@ layout-c45,089cf5b,global route,7.38,0,8.89,4,,,trial from route-7's scan stage 
 route-8,089cf5b,final,7.25,0,9.06,0,0,,channels capped at 35% cell density in global placement; global route first 0 and final 0; detailed route clean from 6481 violations; final DEF identical to the 0.35 trial's
 signoff-8a,8657219,sign-off,,,,0,,,make signoff SIGNOFF_JOBS=7 on a clean checkout of route-8 (final DEF identical): crossings failed 7 of 8 (the other entry for rst_n matched nothing; route-8's repair rebuilt the test-mode reset bypass so that the case analysis blocks it); stopped after 25 minutes
 xing-8,8657219,sign-off --only crossings,,,,,,,signoff run --only crossings on the same build without that entry: 7 of 7 pass; entry removed in a6c17d1
+signoff-8,a6c17d1,sign-off,7.42,0,8.34,0,0,13240,release 1.1: make signoff SIGNOFF_JOBS=7 on a clean checkout of route-8 (DEF identical): SIGNOFF OPEN with only ir open (4.44%/4.18%; tool rows); sign-off command 7727 s; own checks 9 pass, power-ratios open (idle 6.76%, partial 46.47%); own IR map 2.31%/1.83%; gated 97.22%, SLVT 20.80%; 260.5 mW (187.2 SRAM Liberty); 56674 cells
+release-1.1,a6c17d1,sign-off --release,7.42,0,8.34,0,0,13240,signoff run --release -j 7 on the same build beside signoff-8: SIGNOFF FAIL (27 passed; failed: ir, the two drop rows); record check agrees with signoff-8's 23 figures

@@ -10,7 +10,7 @@ and runs memory BIST over all 25 macros. It is one flat ASAP7 block of
 
 ![Floorplan](doc/images/pfu_floorplan.png)
 
-The floorplan of layout route-8: standard cells coloured by port slice (`l0`
+The floorplan of layout route-8, the layout of release 1.1: standard cells coloured by port slice (`l0`
 to `fab` west to east, under their pins on the north edge), allocator,
 crossbar and control, the macro row with the 25 SRAMs, and the AXI4-Lite,
 clock, reset and test pins at the south middle. It is written by
@@ -19,48 +19,51 @@ unnamed take the part of their neighbours. The routed picture is in
 doc/layout.rst.
 
 The design is **not signed off**: only SIGNOFF PASS of the installed `signoff`
-command is. Release 1.0 is cut at commit 56cc750 (route-7). Its whole run
-(signoff-7, `make signoff` on a clean checkout) gave SIGNOFF OPEN, with every
+command is. Release 1.1 is cut at commit a6c17d1 (route-8). Its whole run
+(signoff-8, `make signoff` on a clean checkout) gave SIGNOFF OPEN, with every
 check passing but the two sign-off IR drop rows, which are listed as a fault
 of the command, and the release run (`signoff run signoff/pfu.toml
 --release`) gave SIGNOFF FAIL on the same two rows, since the release bars
-allow nothing open. The partial-load power ratio and the global route overflow stay open,
-and signoff/pending lists every open row with its figure
-(runs/release_1.0.rst).
+allow nothing open. The partial-load power ratio stays open, and
+signoff/pending lists every open row with its figure (runs/release_1.1.rst).
+Release 1.1 differs from release 1.0 (commit 56cc750, route-7) in a cell
+density cap inside the macro row's channels, which removed the global route
+overflow (runs/route_8.rst), and in one crossing entry of the sign-off
+configuration.
 
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Line rate in `workload` | at least 99.5% | 99.98% | signoff-7, 56cc750 |
-| Pin to pin, uncontended | at most 8 cycles | 7 / 7 / 8 cycles for 1 / 2 / 3 beats | signoff-7, 56cc750 |
-| Cells | about 57,000 planned (corrected at trial synthesis, runs synth-p7 and synth-p3), at most 114,000 | 56,674 synthesized at `POOL_ENTRIES` 7 | signoff-7, 56cc750 |
-| Outline | at most 26,700 um2 | 26,692 um2 (258.12 x 103.41 um) | signoff-7, 56cc750 |
-| Coverage, lines and branches | at least 90% | 99.5% and 99.5% | signoff-7, 56cc750 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (survivor 11 proved equal by SBY) | signoff-7, 56cc750 |
+| Line rate in `workload` | at least 99.5% | 99.98% | signoff-8, a6c17d1 |
+| Pin to pin, uncontended | at most 8 cycles | 7 / 7 / 8 cycles for 1 / 2 / 3 beats | signoff-8, a6c17d1 |
+| Cells | about 57,000 planned (corrected at trial synthesis, runs synth-p7 and synth-p3), at most 114,000 | 56,674 synthesized at `POOL_ENTRIES` 7 | signoff-8, a6c17d1 |
+| Outline | at most 26,700 um2 | 26,692 um2 (258.12 x 103.41 um) | signoff-8, a6c17d1 |
+| Coverage, lines and branches | at least 90% | 99.5% and 99.5% | signoff-8, a6c17d1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (survivor 11 proved equal by SBY) | signoff-8, a6c17d1 |
 | Setup and hold, routed, flow's extraction | not negative | +7.3 ps and +9.1 ps | route-8, 089cf5b |
-| Setup and hold, sign-off, all modes and corners | not negative | +13.3 ps (slow) and +6.0 ps (fast) | signoff-7, 56cc750 |
-| DRC, LVS, routing, electrical, crossings, gate-level runs (memory BIST included), RTL check, equivalence | clean | pass | signoff-7, 56cc750 |
-| Constraint audit (sdc, clocks, constrained, exceptions) | clean | pass | signoff-7, 56cc750 |
-| AXI readies and valids in an AXI reset | none taken | 0 of 16 cases taken | signoff-7 (`axi-reset-holdoff`), 56cc750 |
+| Setup and hold, sign-off, all modes and corners | not negative | +7.4 ps (slow) and +8.3 ps (fast) | signoff-8, a6c17d1 |
+| DRC, LVS, routing, electrical, crossings, gate-level runs (memory BIST included), RTL check, equivalence | clean | pass | signoff-8, a6c17d1 |
+| Constraint audit (sdc, clocks, constrained, exceptions) | clean | pass | signoff-8, a6c17d1 |
+| AXI readies and valids in an AXI reset | none taken | 0 of 16 cases taken | signoff-8 (`axi-reset-holdoff`), a6c17d1 |
 | Global route overflow | none | 0 tracks after the first and the final route | route-8, 089cf5b |
-| Scan chains | 16, balanced | 1,103 to 1,104 flops, one lockup latch, all 16 shift | signoff-7 (`scan-final`), 56cc750 |
-| SLVT share | at most 28% | 19.2% (routed) | signoff-7 (`gating-share`), 56cc750 |
-| Flops behind clock gates | at least 95% | 97.2% (routed) | signoff-7 (`gating-share`), 56cc750 |
-| Idle power ratio | at most 15% | 6.4% | signoff-7 (`power-ratios`), 56cc750 |
-| Partial-load power ratio | at most 35% | 46.4% (open; 45.4% at best in three attempts on route-4) | signoff-7 (`power-ratios`), 56cc750 |
-| Static IR drop at 1.25 times full load, SRAMs at the requirements' estimate | at most 3% | 2.29% VDD, 1.82% VSS | signoff-7 (`ir-map`), 56cc750 |
-| Static IR drop, sign-off's load (SRAM Liberty power) | at most 2.4% | 4.46% VDD, 4.17% VSS (open, a fault of the command; the same when run again in ir-retry) | signoff-7, 56cc750 |
+| Scan chains | 16, balanced | 1,103 to 1,104 flops, one lockup latch, all 16 shift | signoff-8 (`scan-final`), a6c17d1 |
+| SLVT share | at most 28% | 20.8% (routed) | signoff-8 (`gating-share`), a6c17d1 |
+| Flops behind clock gates | at least 95% | 97.2% (routed) | signoff-8 (`gating-share`), a6c17d1 |
+| Idle power ratio | at most 15% | 6.8% | signoff-8 (`power-ratios`), a6c17d1 |
+| Partial-load power ratio | at most 35% | 46.5% (open; 45.4% at best in three attempts on route-4) | signoff-8 (`power-ratios`), a6c17d1 |
+| Static IR drop at 1.25 times full load, SRAMs at the requirements' estimate | at most 3% | 2.31% VDD, 1.83% VSS | signoff-8 (`ir-map`), a6c17d1 |
+| Static IR drop, sign-off's load (SRAM Liberty power) | at most 2.4% | 4.44% VDD, 4.18% VSS (open, a fault of the command) | signoff-8, a6c17d1 |
 
 Memory BIST on the final netlist: sign-off's gate-level check ran the bench's
 `mbist` run (March C- over all 25 macros) and `mbist_fault` run (one bit of an
 `l2` buffer macro stuck, which BIST must find) on the routed netlist of
-route-7, from three random starts and from all ones, and both passed (run
-signoff-7), as did every other run there and on the synthesized netlist.
+route-8, from three random starts and from all ones, and both passed (run
+signoff-8), as did every other run there and on the synthesized netlist.
 
-Power of the three bench runs on route-7 (standard cells at the typical
-corner, from the own checks of signoff-7): `workload` 73.00 mW, `idle`
-4.68 mW, `partial` 33.88 mW. doc/power.rst gives the breakdown by unit and the
+Power of the three bench runs on route-8 (standard cells at the typical
+corner, from the own checks of signoff-8): `workload` 73.14 mW, `idle`
+4.94 mW, `partial` 33.99 mW. doc/power.rst gives the breakdown by unit and the
 IR map at 1.25 times full load for both rails. runs/ holds the run table and a
 record of each run that decided something.
 
@@ -76,11 +79,11 @@ RTL on their own layouts only and are kept as patches in runs/.
 ## What is open
 
 - Sign-off's drop check takes each SRAM's power from its Liberty view (187 of
-  the 260 mW it counts at full load) and cannot take the requirements'
-  estimate as a macro's whole power, so it reads 4.46% and 4.17% against 2.4%.
-  The own IR map stands in and passes at the requirements' load (2.29% VDD, 1.82% VSS
-  against 3%) (doc/power.rst, Static IR drop).
-- The partial-load ratio is 46.4% against 35%. Two of five ports at line
+  the 261 mW it counts at full load) and cannot take the requirements'
+  estimate as a macro's whole power, so it reads 4.44% and 4.18% against 2.4%.
+  The own IR map stands in and passes at the requirements' load (2.31% VDD,
+  1.83% VSS against 3%) (doc/power.rst, Static IR drop).
+- The partial-load ratio is 46.5% against 35%. Two of five ports at line
   rate already move 40% of the beats, and three attempts at the largest shares
   of the rest moved it by at most 0.3 points (runs/partial_load_attempts.rst).
 - The bench found that egress pool entries 5 and 6 never fill in normal
@@ -89,8 +92,10 @@ RTL on their own layouts only and are kept as patches in runs/.
   survives in sign-off, which could not decide it in its time; an SBY proof
   shows it changes no output for any reset of the specified length
   (doc/verification.rst).
-- Release 1.0's `--release` run fails while these rows are open
-  (runs/release_1.0.rst).
+- The global route ends with no overflow, but with little margin: caps of
+  25% and 45% in place of 35% left 4 tracks each (runs/route_8.rst).
+- Release 1.1's `--release` run fails while these rows are open
+  (runs/release_1.1.rst).
 
 ## Building
 
