@@ -845,10 +845,14 @@ The spare 12.2 um goes 34%, 40% and 26% to the two pair channels (4.1 and
 pins need because the ingress control crosses the row there, between the
 parser in the north band and the route array in the south band. The second
 pair channel is the widest because global route overflowed at its mouths in
-the middle slices (Cantan-PFU layout notes, Placement and global route). Each pair
-channel carries the address, data and enables of two macros and holds their
-128 read-data registers, which are the crossbar input registers. M5 to M7
-pass over the macros, which block M1 to M4.
+the middle slices (Cantan-PFU layout notes, Placement and global route).
+Each pair channel carries the address, data and enables of two macros. Their
+128 read-data registers, which are the crossbar input registers, were planned
+inside the channel, but the placement caps the cell density there at 35%,
+because the wires of cells inside a channel must turn east or west within
+the row, and global route overflowed beside the densest channels. On route-8
+a channel holds 6 to 34 registers, and the others sit outside it. M5 to
+M7 pass over the macros, which block M1 to M4.
 
 Crossbar tracks
 ~~~~~~~~~~~~~~~
