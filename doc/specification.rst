@@ -851,7 +851,7 @@ Each pair channel carries the address, data and enables of two macros. Their
 inside the channel, but the placement caps the cell density there at 35%,
 because the wires of cells inside a channel must turn east or west within
 the row, and global route overflowed beside the densest channels. On route-8
-a channel holds 6 to 34 registers, and the others sit outside it. M5 to
+a pair channel holds 6 to 25 registers, and the others sit outside it. M5 to
 M7 pass over the macros, which block M1 to M4.
 
 Crossbar tracks
