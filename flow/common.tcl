@@ -40,6 +40,14 @@ proc read_timing {} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# Hold repair alone may use the delay cells. Setup repair took them as
+# buffers on late paths when they were free for every step.
+proc repair_hold {margin} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::hold_cells
+}
+
 # The flow times one set of constraints for all three modes. The functional
 # mode's SDC holds the test pins and the BIST select flops by case analysis;
 # taking those off lets repair see the shift paths (flop to scan input) and
@@ -47,6 +55,18 @@ proc read_timing {} {
 proc free_mode_pins {} {
     unset_case_analysis [get_ports $::mode_ports]
     unset_case_analysis [get_pins -of_objects [get_cells $::mode_select_cells] -filter "direction == output"]
+}
+
+# The port budgets count from the register whose clock arrives nearest the
+# mean, which the constraints pick as they are read. Read before a stage has
+# its wires, they picked one that the wires then moved off the mean (14.8 ps
+# late at the slow corner on route-8), and the flow timed the ports against
+# another edge than sign-off did. Each stage reads them again once its
+# parasitics are in.
+proc read_port_budgets {{free_modes 1}} {
+    read_sdc $::env(FLOW_SDC)
+    if {$free_modes} { free_mode_pins }
+    set_propagated_clock [all_clocks]
 }
 
 proc microns {value} {

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/scan_common.tcl
 open_stage 8_detail {slow fast}
 read_timing
 set block [ord::get_db_block]
@@ -58,9 +59,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 # Each macro gets a clock buffer of its own beside its pins, fed from the
-# net that feeds the leaf buffer of its nearest register, so that the macro is
-# clocked level with that register. Hung on the leaf net directly, a macro's
-# clock pins (25 fF each) slowed its edge to over 200 ps.
+# tree macro_clock_levels buffers above the leaf of its nearest register.
+# Hung on the leaf net directly, a macro's clock pins (25 fF each) slowed its
+# edge to over 200 ps.
 set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer]
 set count 0
 foreach item $macro_clocks {
@@ -82,8 +83,9 @@ foreach item $macro_clocks {
     if {$best eq ""} { fail "no register left beside [$macro getName]" }
     set leaf_net [[$best findITerm CLK] getNet]
     set source $leaf_net
-    set driver [net_driver $leaf_net]
-    if {$driver ne "" && [$driver getTypeName] eq "dbITerm" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    for {set level 0} {$level < $macro_clock_levels} {incr level} {
+        set driver [net_driver $source]
+        if {$driver eq "" || [$driver getTypeName] ne "dbITerm" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
         set source [[[$driver getInst] findITerm A] getNet]
     }
     if {![info exists macro_net($macro,$source)]} {
@@ -99,6 +101,8 @@ foreach item $macro_clocks {
     $iterm connect $macro_net($macro,$source)
 }
 puts "cts: $count clock buffers for the macros"
+
+source flow/scan_order.tcl
 
 # AXI CLOCK DELAY
 # The crossing between pfu_axi_slave and pfu_csr is timed as synchronous, so
@@ -128,20 +132,18 @@ detailed_placement
 # TIMING WITH THE TREE
 # Port budgets count from the mean clock arrival of the built tree, so the
 # constraints are read again once the tree is final.
-read_sdc $::env(FLOW_SDC)
-free_mode_pins
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_port_budgets
 report_clock_stage 9_cts
 
 # REPAIR
 # Thousands of hold buffers leave the timer's incremental view behind, so
 # the estimate is made again and setup repaired once more after them.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -12,6 +12,7 @@ proc extract {spef} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $spef
     foreach scene [sta::scenes] { read_spef -corner [$scene name] $spef }
+    read_port_budgets
 }
 
 proc worst {side} {
@@ -40,7 +41,7 @@ while {$round < $eco_rounds && ([worst max] < $eco_setup_margin || [worst min] <
     }
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold $eco_hold_margin
     detailed_placement
     set touched {}
     foreach inst [$block getInsts] {

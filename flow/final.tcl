@@ -15,5 +15,6 @@ write_def $results/pfu_final.def
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/pfu.spef
 foreach scene [sta::scenes] { read_spef -corner [$scene name] $results/pfu.spef }
+read_port_budgets 0
 report_timing_stage 13_final
 report_clock_stage 13_final

@@ -11,13 +11,14 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_report_file $results/10_groute.first.congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
+read_port_budgets
 report_timing_stage 10_groute.before
 
 # REPAIR ON ROUTES
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 
@@ -38,6 +39,7 @@ global_route -guide_file $results/10_groute.guide \
     -congestion_report_file $results/10_groute.congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing
+read_port_budgets
 report_timing_stage 10_groute
 
 # CROSSBAR TRACKS

@@ -57,6 +57,51 @@ proc is_register {inst} {
     expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [$master getName]]}
 }
 
+# WALKS
+# A serpentine over bands of ten rows, bottom to top.
+proc serpentine {items band} {
+    set rows {}
+    foreach item $items { dict lappend rows [expr {int([lindex $item 2] / $band)}] $item }
+    set walk {}
+    set flip 0
+    foreach key [lsort -integer [dict keys $rows]] {
+        set row [lsort -real -index 1 [dict get $rows $key]]
+        if {$flip} { set row [lreverse $row] }
+        lappend walk {*}$row
+        set flip [expr {!$flip}]
+    }
+    return $walk
+}
+
+# A strip is walked up its west half and down its east half, so that both
+# ends of the chain lie at the south edge, where the scan pins are.
+proc loop_walk {items band} {
+    set items [lsort -real -index 1 $items]
+    set half [expr {[llength $items] / 2}]
+    concat [serpentine [lrange $items 0 $half-1] $band] [lreverse [serpentine [lrange $items $half end] $band]]
+}
+
+proc remove_dead {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { return }
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} { lappend inputs $net }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        set driver [driver_of $net]
+        if {$driver ne "" && [$driver getTypeName] eq "dbITerm" && [llength [$net getITerms]] == 1} {
+            remove_dead [$driver getInst]
+        }
+    }
+}
+
 # LOCKUP LATCHES
 # A chain that changes clock passes a negative-level latch clocked by the
 # launching segment's clock, so the next segment takes the bit half a period

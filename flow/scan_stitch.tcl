@@ -46,30 +46,6 @@ for {set i 0} {$i < $scan_chains} {incr i} {
     if {$strip($i) < 1} { fail "chain $i cannot take the flops of [join $hosted($i) {, }]" }
 }
 
-# WALKS
-# A serpentine over bands of ten rows, bottom to top.
-proc serpentine {items band} {
-    set rows {}
-    foreach item $items { dict lappend rows [expr {int([lindex $item 2] / $band)}] $item }
-    set walk {}
-    set flip 0
-    foreach key [lsort -integer [dict keys $rows]] {
-        set row [lsort -real -index 1 [dict get $rows $key]]
-        if {$flip} { set row [lreverse $row] }
-        lappend walk {*}$row
-        set flip [expr {!$flip}]
-    }
-    return $walk
-}
-
-# A strip is walked up its west half and down its east half, so that both
-# ends of the chain lie at the south edge, where the scan pins are.
-proc loop_walk {items band} {
-    set items [lsort -real -index 1 $items]
-    set half [expr {[llength $items] / 2}]
-    concat [serpentine [lrange $items 0 $half-1] $band] [lreverse [serpentine [lrange $items $half end] $band]]
-}
-
 set band [expr {10 * [microns [[[lindex [$block getRows] 0] getSite] getHeight]]}]
 set sorted [lsort -real -index 1 $flops($main_clock)]
 set start 0
@@ -105,27 +81,6 @@ proc output_net {inst} {
         $iterm connect $net
     }
     return $net
-}
-
-proc remove_dead {inst} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
-        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { return }
-    }
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$iterm isInputSignal]} { lappend inputs $net }
-    }
-    odb::dbInst_destroy $inst
-    foreach net $inputs {
-        set driver [driver_of $net]
-        if {$driver ne "" && [$driver getTypeName] eq "dbITerm" && [llength [$net getITerms]] == 1} {
-            remove_dead [$driver getInst]
-        }
-    }
 }
 
 # The latch takes the launching flop's own clock net. It starts halfway

@@ -79,9 +79,18 @@ set sync_first_stages {*.stage_q*}     ;# first stage of pfu_sync and pfu_reset_
 
 # PLACEMENT
 set place_density 0.62
-set port_buffer BUFx4_ASAP7_75t_L
+# A port drives 5 fF outside, and a BUFx2 has half the switching energy of
+# the BUFx4 that the ports had up to route-8 (trial layout-c3).
+set port_buffer BUFx2_ASAP7_75t_L
+# The rx data registers are clocked 12 to 20 ps after the mean arrival, which
+# the input delay counts from, so each needed a hold cell behind its port
+# buffer (trial layout-mc). A delay cell at the port gives about 30 ps at the
+# fast corner alone.
+set port_delay_buffer HB3xp67_ASAP7_75t_L
 set clock_ports {clk axi_clk}
 set mode_ports {scan_en test_mode}
+set reset_ports {rst_n axi_rst_n}
+set reset_synchronizers {u_core_reset_sync u_axi_reset_sync}
 set mode_select_cells {*u_port.bist_sel_q*}
 set mouth_depth 5.4                      ;# below and above the macro row
 set mouth_overhang 2.16                  ;# past the macro edges on each side
@@ -89,7 +98,15 @@ set mouth_density 0.4
 set channel_density 0.35
 set mouth_keepout 0.54                    ;# rows kept empty at each mouth, through every stage
 set keep_under_tables 0                  ;# 1 keeps the space under each table macro empty (trial layout-u1)
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFHQN* DFFLQN*}
+set dont_use_cells {}
+lappend dont_use_cells *x1p*_ASAP7*      ;# fractional drives (NAND2x1p5): dense pins, left out to ease congestion
+lappend dont_use_cells *xp*_ASAP7*       ;# fractional drives (xp25 to xp75), for the same reason
+lappend dont_use_cells DFFHQx4* DFFLQx4* ;# flops without a scan twin
+lappend dont_use_cells DFFHQN* DFFLQN*   ;# every register is a scan flop once swapped, so repair must not add a plain one
+# The kit's delay cells, which hold repair alone may use. Each gives 11 to
+# 30 ps at the fast corner for a fifth of the switching energy of a BUFx2,
+# which gives 12 ps.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # CLOCK TREE
 set branch_depth 1.08                    ;# slice gates below the macro row's keep-out
@@ -98,12 +115,17 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+# Fed from two levels above the leaf, a macro is clocked about a buffer stage
+# before its registers. Its inputs need 50 ps of hold, which costs delay cells
+# on every pin, and its reads (the table read above all) are late, while its
+# inputs have 34 ps of setup slack or more at one level (route-8).
+set macro_clock_levels 2
 set axi_delay_buffer BUFx4_ASAP7_75t_L
 set axi_delay_step 15                    ;# ps, about one delay buffer at the slow corner
 set clock_max_skew 30                    ;# ps
 set clock_max_slew 50                    ;# ps at the slow corner, against 60 at typical
 set setup_margin 15                      ;# ps; the grant loop lost 9 ps from global to detailed route
-set hold_margin 10                       ;# ps; sign-off read the worst hold 4.6 ps below the flow
+set hold_margin 4                        ;# ps; covers the change from placement to routed wires
 
 # ROUTING
 set signal_layers M2-M7
@@ -115,5 +137,5 @@ set layer_adjustments {M2 0.35 M3 0.3 M4 0.1 M5 0.15 M6 0.1 M7 0.15}
 
 # ECO ON THE ROUTED LAYOUT
 set eco_setup_margin 5                   ;# ps; a round runs where slack is below these
-set eco_hold_margin 0
+set eco_hold_margin 2                    ;# ps; flow and sign-off hold agreed within 0.7 ps from route-3 on
 set eco_rounds 3
