@@ -198,30 +198,94 @@ foreach inst [$block getInsts] {
     } elseif {$role eq "register"} {
         dict set class $name registers
     } elseif {$role eq "repeater" && [string match BUF* [$master getName]] || [string match HB* [$master getName]]} {
-        dict set class $name buffers
+        if {[string match hold* $name]} {
+            dict set class $name hold
+        } elseif {[string match port_buffer_* $name] || [regexp {^scan_(in|out)_buffer_} $name]} {
+            dict set class $name ports
+        } else {
+            dict set class $name repair
+        }
     } else {
         dict set class $name logic
     }
 }
 puts "breakdown: [dict size $class] cells, $crossbar_cells crossbar cells, $unassigned without a unit"
 
+# HOLD BUFFERS BY ENDPOINT
+# Each hold buffer is followed forward, through other hold buffers and up to
+# five levels of logic, to the pins that it delays: a scan input, a register's
+# data or enable, a macro pin or an output port. A buffer that reaches more
+# than one kind is counted as mixed.
+proc endpoint_kinds {inst} {
+    set kinds {}
+    set queue [list $inst]
+    set seen {}
+    set depth 0
+    while {[llength $queue] && [incr depth] <= 12} {
+        set next_queue {}
+        foreach current $queue {
+            foreach output [$current getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                if {[llength [[$output getNet] getBTerms]]} { dict set kinds "output port" 1 }
+                foreach sink [[$output getNet] getITerms] {
+                    if {![$sink isInputSignal]} continue
+                    set sink_inst [$sink getInst]
+                    set master [$sink_inst getMaster]
+                    if {[$master isBlock]} {
+                        dict set kinds "macro pin" 1
+                    } elseif {[role $sink_inst] eq "register"} {
+                        dict set kinds [expr {[[$sink getMTerm] getName] eq "SI" ? "scan input" : "register data"}] 1
+                    } elseif {[role $sink_inst] eq "gate"} {
+                        dict set kinds "register data" 1
+                    } elseif {![dict exists $seen [$sink_inst getName]]} {
+                        dict set seen [$sink_inst getName] 1
+                        if {[string match hold* [$sink_inst getName]] || $depth <= 5} { lappend next_queue $sink_inst }
+                    }
+                }
+            }
+        }
+        set queue $next_queue
+    }
+    set kinds [dict keys $kinds]
+    if {[llength $kinds] == 1} { return [lindex $kinds 0] }
+    if {[llength $kinds] == 0} { return other }
+    return mixed
+}
+set hold_kind {}
+set kind_order {"scan input" "register data" "macro pin" "output port" mixed other}
+foreach kind $kind_order { set hold_count($kind) 0 }
+dict for {name cell_class} $class {
+    if {$cell_class ne "hold"} continue
+    set kind [endpoint_kinds [$block findInst $name]]
+    dict set hold_kind $name $kind
+    incr hold_count($kind)
+}
+puts "breakdown: [dict size $hold_kind] hold buffers, [join [lmap kind $kind_order { format "%d %s" $hold_count($kind) $kind }] {, }]"
+
 # POWER OF EACH RUN
 set unit_order {}
 foreach port $port_names { lappend unit_order "$port ingress" "$port egress" }
 lappend unit_order allocator crossbar control "clock trunk" "clock gated" unassigned
-set class_order {clock registers logic buffers leakage}
+set class_order {clock registers logic hold repair ports leakage}
 set scene [sta::cmd_scene]
+set hold_rows {}
 set channel [open $report w]
 puts $channel "# standard-cell power in mW by run, unit and class ($parasitics)"
-puts $channel "run\tunit\tclock\tregisters\tlogic\tbuffers\tleakage\ttotal"
+puts $channel "run\tunit\t[join $class_order \t]\ttotal"
 foreach run $runs {
     read_saif -scope [env_value POWER_SCOPE] $saif_dir/$run.saif
     array unset sums
+    array unset hold_sums
     foreach inst [get_cells *] {
         set name [[sta::sta_to_db_inst $inst] getName]
         if {![dict exists $class $name]} continue
         lassign [sta::instance_power $inst $scene] internal switching leakage
         set owner [dict get $unit $name]
+        if {[dict exists $hold_kind $name]} {
+            set kind [dict get $hold_kind $name]
+            if {![info exists hold_sums($kind)]} { set hold_sums($kind) 0.0 }
+            set hold_sums($kind) [expr {$hold_sums($kind) + $internal + $switching + $leakage}]
+        }
         foreach key [list [list $owner [dict get $class $name]] [list $owner leakage]] \
                 value [list [expr {$internal + $switching}] $leakage] {
             if {![info exists sums($key)]} { set sums($key) 0.0 }
@@ -244,11 +308,18 @@ foreach run $runs {
         puts $channel [join $row \t]
         set cells_total [expr {$cells_total + $row_total}]
     }
+    foreach kind $kind_order {
+        set value [expr {[info exists hold_sums($kind)] ? 1e3 * $hold_sums($kind) : 0.0}]
+        lappend hold_rows [list $run $kind $hold_count($kind) [format %.3f $value]]
+    }
     set expected [expr {1e3 * ($total - $macro)}]
     puts [format "breakdown: %s %.3f mW by cell, %.3f mW standard cells by the design total" $run $cells_total $expected]
     if {abs($cells_total - $expected) > 0.01 * $expected} {
         fail [format "%s: the cells add up to %.3f mW, not %.3f mW" $run $cells_total $expected]
     }
 }
+puts $channel "\n# hold buffers by the kind of pin that they delay: cells and mW, leakage included"
+puts $channel "run\tendpoint\tcells\tpower"
+foreach row $hold_rows { puts $channel [join $row \t] }
 close $channel
 puts "breakdown: written to $report"
