@@ -65,6 +65,11 @@ reason = "AXI reset synchronizer: asynchronous assertion, release after two axi_
 
 [[crossing]]
 scheme = "other"
+from = ["rst_n"]
+reason = "the core synchronizer clears asynchronously, and its test-mode bypass, which the layout keeps as synthesis built it, passes rst_n to the registers that take the synchronized reset directly (the reset pipeline, link credit capture, rx valid, slice gate enables) under the functional case analysis; they load their reset values within the reset, which lasts 16 clk cycles or more, and release is synchronous"
+
+[[crossing]]
+scheme = "other"
 from = ["axi_rst_n"]
 reason = "the AXI synchronizer clears asynchronously, and its output holds the five AXI ready and valid outputs low at once; it also reaches the AXI slave's accept, request and response registers, which take it as a synchronous reset and load their reset values at the next axi_clk edge, within the reset of 8 axi_clk cycles or more; release is synchronous"
 
