@@ -12,9 +12,10 @@ Rows 1 to 13 come from the first review and rows 14 to 19 from a second
 review of the revised plan. Rows 20 to 22 and 27 are changes that we made to
 the architecture afterwards, which went through the same review, and rows 23
 to 26 and 28 are faults in the plan or its limits found later by runs and
-checks. Bench runs are
-named as in Cantan-PFU design specification, Verification, and the Murphi
-models run with ``make model``.
+checks. Rows 31 to 35 were found in the layout by the power work on route-8
+(run record Power trials on route-8). Bench runs are named as in Cantan-PFU
+design specification, Verification, and the Murphi models run with ``make
+model``.
 
 .. list-table::
    :header-rows: 1
@@ -383,3 +384,61 @@ models run with ``make model``.
        waiting.
      - ``make axi-reset-holdoff`` (passes on the design and on the held-off
        model, fails on the old slave), bench ``resets``
+   * - 31
+     - Hold repair delays with ``BUFx2`` and ``BUFx4`` (12 to 19 ps at the
+       fast corner), because the flow's dont-use list is the platform's and
+       its ``*xp*_ASAP7*`` also bars the kit's delay cells ``HB1xp67`` to
+       ``HB4xp67``. Route-8 carries 12,874 hold cells for 5.77 mW at full
+       load, each toggling with the data that it delays.
+     - minor
+     - Fixed in route-9. The delay cells are free while hold is repaired, and
+       only then, since setup repair took them as buffers on late paths. Each
+       dont-use entry has its reason in the settings.
+     - runs layout-hb and route-9, sign-off ``drc``
+       and ``lvs`` on route-9
+   * - 32
+     - A scan input is driven straight by the previous flop's output, and the
+       chains were stitched by location before the tree existed. On route-8,
+       11,857 of 17,633 hops join flops on different clock leaves, and they
+       carry 5,495 hold cells, which toggle with the flops' functional outputs;
+       the hops within a leaf carry 35.
+     - minor
+     - Fixed in route-9. After the tree each chain takes its own flops leaf
+       by leaf, with its length, segments and lockup latch kept. Hops across
+       leaves fall to 3,236.
+     - ``make scan-final`` (chain check and shift simulation), run layout-so
+   * - 33
+     - Repair rebuilds the core reset's test-mode bypass on some layouts: on
+       route-8 it replaced synthesis's ``OA222`` by cells that the functional
+       case analysis blocks, and the crossing entry written for route-7 then
+       matched nothing, so sign-off's crossing check failed (run signoff-8a).
+       Which form a layout gets depends on where repair works.
+     - minor
+     - Fixed in route-9. The bypass cells of both synchronizers are marked
+       ``dont_touch`` before the first repair, so every layout keeps
+       synthesis's form, and the crossing entry for ``rst_n`` beyond its
+       synchronizer is back.
+     - sign-off ``crossings`` (run signoff-9)
+   * - 34
+     - The port budgets count from the register nearest the mean clock
+       arrival, which the constraints pick when they are read. From global
+       route on the flow read them before its parasitics, and on route-8's
+       final layout the register so picked arrives 14.8 ps after the mean at
+       the slow corner and 8.5 ps at the fast one. The flow thus timed input
+       hold and output setup against a late edge, up to 15 ps better than
+       sign-off reads them, and padded every hold endpoint by 10 ps for it.
+     - serious
+     - Fixed in route-9. Each stage reads the constraints again once its
+       parasitics are in, and the hold margins are 4 ps before routing and
+       2 ps on the routed layout.
+     - sign-off ``slack`` against the flow's final report (run signoff-9)
+   * - 35
+     - The register files and tables need 50 ps of hold at their inputs, and
+       each macro was clocked level with its nearest register, so every input
+       pin carried delay cells (3,428 on route-8) while the table read was the
+       block's worst setup path (+7.2 ps). The macros' inputs had 34 ps of
+       setup slack or more.
+     - minor
+     - Fixed in route-9. Each macro's clock buffer is fed two tree levels
+       above its nearest register's leaf, about one buffer stage earlier.
+     - runs layout-mc and route-9, sign-off ``slack`` (run signoff-9)

@@ -251,6 +251,19 @@ Chain         Flops   Clocks
 The stitching writes ``scan_chains.txt`` beside the placement, one line a
 chain with its flops, latches and clocks, for the shift simulation.
 
+Once the clock tree is built, each chain takes its flops again in a new order
+(``scan_order.tcl``, called from the clock tree stage). A scan input is driven
+straight by the previous flop's output, so a hop between flops on different
+clock leaves needs hold delay wherever the later leaf arrives late, while a
+hop within a leaf needs none. The flops after a chain's last lockup latch are
+grouped by their leaf net, the leaves are walked in the same loop over their
+centres, and the flops of a leaf are taken nearest first. Every chain keeps
+its flops, its length, its ``axi_clk`` segment and latch, and does not end on
+a synchronizer's first stage. On route-8 the 5,776 hops within a leaf carried
+35 hold cells and the 11,857 across leaves 5,495. In route-9 the hops across
+leaves fell from 11,890 to 3,236, and the hold cells at scan inputs from
+5,562 to 1,455.
+
 Before, each clock had its own chains, so the 66 ``axi_clk`` flops made a
 chain of their own and the other 15 chains were longer. On the same netlist
 and flow scripts:
@@ -504,22 +517,31 @@ the first and the final route, and 1.2% of the die stays above 100%, against
 3.4% before (runs/route_8.rst). Caps of 25% and 45% left 4 tracks each, so
 the figure of 0 has little margin and may move with the netlist.
 
+It moves with the repairs too. Route-9's first global route, before its
+repair, left 3 tracks and its final route none. Of the seventeen power trials
+on route-8's netlist (run record Power trials on route-8), nine ended with one
+to four tracks on single gcell edges, each with free tracks left, and the
+detailed router closed every one of them with no violation. One such edge, at
+x = 160 um under ``l3``'s bank 3, was crossed by the crossbar's read data of
+``fab`` and ``l2``, and moving the cells from under it did not clear it (trial
+layout-c4b).
+
 The crossbar's five 260-bit buses cross every slice boundary. The flow counts
 the nets whose routes cross each boundary on each horizontal layer
-(``10_groute.crossbar.rpt``, run route-8):
+(``10_groute.crossbar.rpt``, run route-9):
 
 ========== ========== ========== ==========
 Boundary   M2         M4         M6
 ========== ========== ========== ==========
-52.27 um   16.9%      38.7%      38.0%
-103.46 um  23.1%      48.6%      47.7%
-154.66 um  24.3%      46.4%      49.2%
-205.85 um  20.3%      36.1%      37.9%
+52.27 um   16.4%      36.7%      36.9%
+103.46 um  24.1%      48.9%      48.7%
+154.66 um  24.2%      46.7%      49.2%
+205.85 um  20.0%      36.5%      37.9%
 ========== ========== ========== ==========
 
 The figures are shares of the layer's tracks over the whole core height,
 supply straps and macro blockages included. The middle cuts carry the most,
-about 1,780 nets on M4 and M6 together.
+about 1,800 nets on M4 and M6 together.
 
 Timing in all modes
 -------------------
@@ -533,9 +555,20 @@ endpoints short by up to 31 ps in ``shift`` and ``mbist`` at the fast
 corner, and 73 setup misses of up to 36 ps in ``mbist``. The final report
 reads the constraints as sign-off does.
 
-Every port that switches reaches the logic through a buffer (``BUFx4``),
-placed at the core edge next to its pin and kept from repair, which took some
-of them out again on the ports with the least slack.
+Every port that switches reaches the logic through a buffer, placed at the
+core edge next to its pin and kept from repair, which took some of them out
+again on the ports with the least slack. An input that feeds one register's
+data pin alone (1,321 of them, the rx data and framing) gets an
+``HB3xp67`` delay cell, and every other port a ``BUFx2``. Those registers are
+clocked 12 to 30 ps after the mean arrival from which the input delay counts,
+so each needed a hold cell behind a plain port buffer.
+
+The bypass cells of the two reset synchronizers are marked ``dont_touch``
+before the first repair: for each reset pin, the cells from its port buffer
+up to the cell that meets the synchronizer's output, and the inverter of
+``test_mode`` that feeds them (five cells). Every layout then keeps
+synthesis's form of the bypass, which the crossing entries of the sign-off
+configuration describe.
 
 Clock tree
 ----------
@@ -548,10 +581,13 @@ ungated trunk, and the leaf gates where synthesis put them.
 
 The SRAMs' clock pins (45) are taken off their nets before the tree is built,
 since the tree builder would put them on a tree of their own. Afterwards each
-macro gets a ``BUFx12f`` beside its pins, fed from the net that feeds the leaf
-buffer of the nearest register of the same gated clock, so the macro is
-clocked level with its registers. Hung on the leaf net directly, a macro's
-clock pins (25 fF each) slowed its edge to 205 ps.
+macro gets a ``BUFx12f`` beside its pins, fed from the tree two buffer levels
+above the leaf of the nearest register of the same gated clock
+(``macro_clock_levels``), so the macro is clocked about one buffer stage
+before its registers. Their inputs need 50 ps of hold, and the table read was
+the worst setup path of route-8, while the macro inputs had 34 ps of setup
+slack or more. Hung on the leaf net directly, a macro's clock pins (25 fF
+each) slowed its edge to 205 ps.
 
 =============================== ==============================
 Setting                         Value
@@ -569,32 +605,37 @@ root gets a chain of ``BUFx4`` until its mean arrival is within a buffer of
 that of ``clk``. Eight buffers were needed (285 ps for ``clk`` and 289 ps for
 ``axi_clk`` at the slow corner).
 
-Then ``clock_tree_built`` is set and the constraints are read again, so that
-the port budgets count from the registers' mean arrival. Setup is repaired,
-then hold at both corners (slow and fast Liberty, the SRAMs' one view in
-both) with 5 ps of margin each. The estimate is made again after the hold
-buffers and both repairs run once more, because the timer's incremental view
-fell behind after thousands of buffers and hid a 116 ps setup miss.
+Then ``clock_tree_built`` is set and the constraints are read again on the
+placement's wire estimate, so that the port budgets count from the register
+nearest the mean arrival. Every later stage reads them again once its own
+parasitics are in. Read before the wires, they had picked a register that
+arrived 14.8 ps after the mean at the slow corner on route-8's final layout
+(8.5 ps at the fast one), so the flow timed the ports against a later edge
+than sign-off. Setup is repaired to 15 ps, then hold at both corners (slow
+and fast Liberty, the SRAMs' one view in both) to 4 ps, with the kit's delay
+cells (``HB1xp67`` to ``HB4xp67``), which are free for hold repair alone. The
+estimate is made again after the hold cells and both repairs run once more,
+because the timer's incremental view fell behind after thousands of buffers
+and hid a 116 ps setup miss.
 
 =============================== ============================================
 Figure                          Value
 =============================== ============================================
-``clk`` sinks                   17,610, 468 buffers
-latency after the tree          275 to 299 ps, 24 ps of skew (placement
-                                estimate, slow)
-routed, slow corner             235 to 320 ps, early and late with the
-                                on-chip variation, macros included
-worst clock pin slew            36 ps at the typical corner (limit 60),
-                                52 ps at the slow one
-port registers off the mean     24.4 ps slow, 19.1 typical, 16.2 fast
-                                (limit 30)
-hold buffers                    10,345
+``clk`` tree                    623 buffers (516 at the leaves), 25 macro
+                                buffers
+mean arrival after the tree     287.0 ps (``clk``), 294.5 ps (``axi_clk``,
+                                eight buffers at its root), slow corner,
+                                placement estimate
+macro clock pins                from 221 ps, against 350 ps at the latest
+                                register (slow, placement estimate)
+worst register clock pin slew   47.9 ps at the slow corner, routed
+hold cells                      4,141 (route-9), 12,874 on route-8
 =============================== ============================================
 
-The hold buffers end in 2,695 chains at scan inputs, where a flop's output
-runs straight to the next flop and two leaves of the tree can differ by 60 ps
-with the on-chip variation, and in 2,517 at functional inputs, among them the
-register files', which need 50 ps of hold.
+The hold cells of route-9 by the pin that they delay: 1,455 at scan inputs,
+1,885 at register data and enables, 762 at macro pins, 27 before output
+ports and 12 on paths to more than one kind, against 5,562, 3,855, 3,428, 0
+and 29 on route-8 (run record Power trials on route-8 gives each step).
 
 Routing
 -------
@@ -608,7 +649,7 @@ that the router or the antenna check leaves.
 
 A scripted ECO stage extracts the routed layout with the platform's RC rules
 and times it. Where setup or hold slack is below the margins in the settings
-(5 ps setup, 0 ps hold), it repairs on the extracted wires, places the new and
+(5 ps setup, 2 ps hold), it repairs on the extracted wires, places the new and
 changed cells, removes the wires of every net with a changed or moved pin and
 routes them again. Routing again can leave new misses, so the round repeats,
 up to three times, while a margin is missed and the last round gained. On the
@@ -623,42 +664,37 @@ extracts the parasitics (``pfu.spef``) and writes the final timing reports.
 Results
 -------
 
-Worst slack in ps over both corners on the layout of run route-8; TNS was 0
+Worst slack in ps over both corners on the layout of run route-9; TNS was 0
 wherever the slack is positive.
 
 ==================== ======= ========= ======= ===============================
 Stage                Setup   TNS       Hold    Wires
 ==================== ======= ========= ======= ===============================
-8 detail             +7.4    0         (ideal) placement estimate
-9 cts                -31.6   -468      +8.2    placement estimate
-10 groute, first     -23.7   -1068     -0.6    global routes, before repair
-10 groute            +0.9    0         +8.6    global routes
-12 eco, routed       +7.3    0         +9.1    extracted, before the round
-12 eco               +7.3    0         +9.1    nothing left to repair
-13 final             +7.3    0         +9.1    extracted, ``func``
+8 detail             +3.0    0         (ideal) placement estimate
+9 cts                +3.7    0         +4.6    placement estimate
+10 groute, first     -1.2    -3        -5.6    global routes, before repair
+10 groute            +4.8    0         +6.3    global routes
+12 eco, routed       +14.5   0         +4.7    extracted, no round needed
+13 final             +14.5   0         +4.7    extracted, ``func``
 ==================== ======= ========= ======= ===============================
 
-The final slack by corner is +7.3 ps setup and +11.7 ps hold at the slow
-corner, and +129 ps setup and +9.1 ps hold at the fast one. Global route left
-no overflow, the detailed router no violation and the antenna check
-nothing. Cell utilization is 71.0% after the routing repair, from 56% at the
-floorplan. The SRAMs' timing views are typical only, so paths into and out of
-them are estimates. The worst setup path runs from ``l2``'s table macro to its
-ingress occupancy flags, and the allocator's grant loop, the worst path on
-every layout before route-8, has +9.6 ps. At the clock tree stage the worst
-path is a table read into a slice gate's enable, which repair at global route
-closes. Route-7 ended at +6.9 ps and +6.7 ps, on the grant loop, and
-route-6 had +14.6 ps there. The netlist that synthesis made after the AXI
-reset change read +3.0 ps on route-6's scripts (trial route-7a), so that
-loss came with the new netlist, not with the channel and grid changes of
-route-7.
+The final slack by corner is +14.5 ps setup and +17.1 ps hold at the slow
+corner, and +141 ps setup and +4.7 ps hold at the fast one. The first global
+route left 3 tracks of overflow and the final one, after the repair, none.
+The detailed router left no violation (6,374 at its first pass) and the
+antenna check nothing. Cell utilization is 67.6% after the routing repair,
+from 56% at the floorplan, against 71.0% on route-8. The SRAMs' timing views
+are typical only, so paths into and out of them are estimates. The worst
+setup path is again the allocator's grant loop, and the second an output of
+``fab`` (+14.8 ps). The table read, route-8's worst path, has left the worst
+twenty.
 
-Sign-off's slack and electrical groups pass on this layout in all three modes
-at all three corners, with a worst setup slack of +7.4 ps (slow) and a worst
-hold slack of +8.3 ps (fast) in run signoff-8, against +13.3 ps and +6.0 ps
-on route-7 (run signoff-7). On the first routed layout
-sign-off read a hold path 4.6 ps worse than the flow did, so the flow's hold
-margin is now 10 ps.
+Route-8 ended at +7.3 ps and +9.1 ps, with its worst path on ``l2``'s table
+read, and route-7 at +6.9 ps and +6.7 ps on the grant loop. Sign-off's figures
+for route-9 are in the run record Release 1.2. The flow used to repair hold to
+10 ps, because on the first routed layout sign-off read a hold path 4.6 ps
+worse than the flow did. The cause was the reference register of the port
+budgets, which the flow picked before the wires were in (Clock tree, above).
 
 .. image:: images/pfu_routed.png
    :width: 100%
@@ -691,21 +727,22 @@ Stage     Script                          Result                                
 4         ``taps.tcl``                    keep-outs and taps                     1 s
 5         ``grid.tcl``                    power grid up to M9                    2 s
 6         ``scan_swap.tcl``               scan flops and test enables            2 s
-7         ``place.tcl``                   global placement, chains               46 s
-8         ``detail.tcl``                  port buffers, repair, detailed         29 s
-                                          placement
-9         ``cts.tcl``                     slice gates, clock trees, repair       160 s
-10        ``groute.tcl``                  global route, repair, congestion       67 s
-11        ``route.tcl``                   detailed route, antennas               28 s
-12        ``eco.tcl``                     extraction, ECO round where needed     14 s
-13        ``final.tcl``                   fill, ``pfu_final.def``, SPEF, final   21 s
+7         ``place.tcl``                   global placement, chains               31 s
+8         ``detail.tcl``                  port buffers, reset bypasses, repair,  21 s
+                                          detailed placement
+9         ``cts.tcl``                     slice gates, clock trees, scan order,  172 s
+                                          repair
+10        ``groute.tcl``                  global route, repair, congestion       82 s
+11        ``route.tcl``                   detailed route, antennas               19 s
+12        ``eco.tcl``                     extraction, ECO round where needed     13 s
+13        ``final.tcl``                   fill, ``pfu_final.def``, SPEF, final   16 s
                                           timing
 ========= =============================== ====================================== ======
 
-The times are wall times on 4 threads (8 for stages 11 and 12), as the make
-file writes them to ``build/flow/times.txt``, on an otherwise quiet machine.
-The whole flow from the netlist to the routed layout takes about 6 minutes,
-and 10 with other runs beside it. The GDS merge takes another 2.5 and the
+The times are wall times of route-9 on 4 threads (8 for stages 11 and 12),
+as the make file writes them to ``build/flow/times.txt``, with other runs
+beside it. The whole flow from the netlist to the routed layout takes about
+6 minutes, and 10 with other runs beside it. The GDS merge takes another 2.5 and the
 views 2.
 
 Every stage reads the previous stage's database and writes its own ``.odb``

@@ -87,22 +87,26 @@ credits arrive at the gated egresses, one every 30 to 70 cycles. The partial
 window starts 300 cycles after ``l0`` and ``fab`` begin to send to each other
 at line rate. Both are steady for their whole length.
 
-Results on the routed layout of run route-8 (``pfu_final.def`` and its SPEF,
-from the own checks of the whole sign-off run signoff-8, release 1.1):
+Results on the routed layout of run route-9 (``pfu_final.def`` and its SPEF,
+run power-c3 on the same DEF, release 1.2):
 
 ============ ================= ========== ====================
 Run          Standard cells    Ratio      Limit
 ============ ================= ========== ====================
-workload     73.14 mW          reference
-idle         4.94 mW           6.76%      at most 15%
-partial      33.99 mW          46.47%     at most 35%
+workload     66.89 mW          reference
+idle         4.86 mW           7.27%      at most 15%
+partial      31.84 mW          47.60%     at most 35%
 ============ ================= ========== ====================
 
-Route-7 read 73.00 mW, 6.41% and 46.41% (run signoff-7). Route-6 read 74.40
-mW, 6.32% and 46.54% (run power-5). Route-6 buffers every loaded port (2,771
-port buffers against 2,566) and carries more hold buffers than route-4, which
-moved the partial ratio up by 0.8 points. The breakdown below is that of
-route-4, on which the attempts were judged.
+Release 1.1 (route-8) read 73.14 mW, 6.76% and 46.47% (run signoff-8), and
+route-7 73.00 mW, 6.41% and 46.41% (run signoff-7). The full-load power fell
+by 6.25 mW (8.5%) and the partial-load power by 2.15 mW, so the partial ratio
+rose by 1.13 points. Of the full-load saving, 3.85 mW lies in the ingresses
+and egresses of ``l1`` to ``l3``, which carry no beats at partial load: most
+of the hold cells that went were on their rx data and macro inputs. Full-load
+power recovery in release 1.2, below, gives the breakdown. Route-6 read
+74.40 mW, 6.32% and 46.54% (run power-5), and the breakdown after that table
+is route-4's, on which the partial-load attempts were judged.
 
 Results on the routed layout of run route-4 (``pfu_final.def`` and its SPEF,
 run power-3):
@@ -215,6 +219,82 @@ they toggle whenever their port, or any port, moves beats. The gains show in
 full only at idle. Layout partial-2 also came out of the clock tree stage
 with about 3,900 more hold buffers than route-4, mostly on the ingress data
 paths, which raised its full-load power.
+
+Full-load power recovery in release 1.2
+---------------------------------------
+
+Release 1.2 aimed at 10% less full-load standard-cell power than release 1.1
+(73.14 mW), which is 65.8 mW, with the function, outline, pins, constraints
+and limits unchanged. Route-9 reaches 66.89 mW, 8.5% less, and the aim stays
+a listed miss. The trials behind it are in the run record Power trials on
+route-8. By class, in mW (``make power-breakdown``, route-8 in run power-8,
+route-9 in run power-c3):
+
+=========== ========= ========= ========= =========
+Class       Workload  Workload  Partial   Partial
+            route-8   route-9   route-8   route-9
+=========== ========= ========= ========= =========
+clock       18.46     17.97     9.22      9.04
+registers   23.52     23.82     10.34     10.47
+logic       16.34     16.07     7.94      7.92
+hold        5.77      1.50      2.06      0.59
+repair      4.30      3.96      2.39      2.25
+ports       4.39      3.19      1.64      1.16
+leakage     0.36      0.38      0.40      0.41
+total       73.14     66.89     33.98     31.84
+=========== ========= ========= ========= =========
+
+The buffers off the clock are split by who put them in: hold repair (hold),
+setup and slew repair (repair) and the port buffers (ports). By unit at full
+load, in mW:
+
+=========================== ========= =========
+Unit                        Route-8   Route-9
+=========================== ========= =========
+ingress, ``l0`` and ``fab``  9.90      7.76
+ingress, ``l1`` to ``l3``    15.23     11.75
+egress, ``l0`` and ``fab``   6.79      6.57
+egress, ``l1`` to ``l3``     9.45      9.08
+allocator                   3.65      3.51
+crossbar                    9.10      9.68
+control                     0.32      0.32
+clock trunk                 4.60      4.52
+clock behind the gates      13.91     13.50
+others                      0.21      0.21
+total                       73.14     66.89
+=========================== ========= =========
+
+The hold cells by the pin that they delay, with their full-load power:
+
+=============== ================ ================
+Endpoint        Route-8          Route-9
+=============== ================ ================
+scan input      5,562, 0.88 mW   1,455, 0.15 mW
+register data   3,855, 2.55 mW   1,885, 0.50 mW
+macro pin       3,428, 2.34 mW   762, 0.84 mW
+output port     0                27, 0.01 mW
+mixed           29, 0.01 mW      12, 0.00 mW
+=============== ================ ================
+
+Five changes made the difference (Cantan-PFU layout, Scan and Clock tree):
+
+* the kit's delay cells for hold repair, which the platform's dont-use list
+  had barred;
+* scan chains ordered leaf by leaf after the tree, so that neighbours mostly
+  share a clock leaf;
+* macros clocked about one buffer stage before their registers, which take
+  50 ps of hold at their inputs;
+* port budgets read again on each stage's wires, which let the hold margin go
+  from 10 to 4 ps, and 2 ps on the routed layout;
+* a delay cell as the port buffer of each input that feeds one register, and
+  a ``BUFx2`` at every other port.
+
+What remains is the flops (23.8 mW), the clock network (18.0 mW, 5.3 mW of it
+in the 2,558 leaf gates and their nets), the crossbar (9.7 mW, its buses
+crossing the die) and the 5 fF outside each output. The trials that closed
+timing scattered by about 1 mW with each layout's repair. Larger clock gates
+from synthesis, smaller leaf gates after the tree, power recovery, a looser
+tree slew and a lower setup margin were tried and not taken.
 
 Sign-off's own power check on the same layout (run signoff-3) gives
 261.5 mW for ``workload``, of which 187.1 mW are macros, so 74.4 mW of

@@ -590,10 +590,12 @@ Scan
 Every flop outside the reset synchronizers is a scan flop. There are 16
 chains of equal length, stitched by location after the first global
 placement, each a strip of the die walked up its west half and down its east
-half so that both ends sit near the south scan pins. The ``axi_clk`` flops
-start one chain, and a lockup latch (``DLLx1``, open while ``axi_clk`` is
-low) joins them to the ``clk`` flops that follow. No chain ends on the first
-stage of a synchronizer.
+half so that both ends sit near the south scan pins. Once the clock tree is
+built, each chain takes its own flops again leaf by leaf, so that neighbours
+in a chain mostly share a clock leaf and need no hold delay. The
+``axi_clk`` flops start one chain, and a lockup latch (``DLLx1``, open while
+``axi_clk`` is low) joins them to the ``clk`` flops that follow. No chain
+ends on the first stage of a synchronizer.
 
 ASAP7 ``SDFHx1`` has only a QN output, so each chain inverts once per flop and
 the scan shift test expects that parity. Clock-gate test enables are tied to

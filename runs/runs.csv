@@ -36,16 +36,16 @@ ir-xcheck-6b,92764be,IR diagnostic,,,,,,,the own map's solve on route-6 with sig
 mutants-6,94ccf27,sign-off mutants,,,,,,,signoff run --only mutants after the exact enable latency check: 29 of 30 and 20 of 20 in control; survivor 11 proved equal by SBY
 views-2,c7a9cfa,hand-off views,,,,,,,make views and views-check on the route-6 layout: 18 checks pass; 7 bad-input cases fail as they must after the GDS case stopped naming layout-dependent counts
 signoff-5,92764be,sign-off,22.0,0,8.0,8,0,13383,make signoff on a clean checkout of route-6: SIGNOFF OPEN with only ir open (4.64%/4.27%; tool rows); constraint audit passes; own checks 7 pass; power-ratios open; views-check failed on a stale fault-case count (fixed in c7a9cfa)
-route-7a,83b185b,final,2.98,0,8.54,37,0,,trial: the AXI reset fix on route-6's scripts; first global route 8 tracks, 37 after the incremental reroute of the repairs; not kept
-layout-b1,83b185b,final,7.64,0,7.65,14,0,,trial in a scratch tree: B channels 4.86 um and M5 edge straps on the same netlist; first global route 2 tracks, 14 after the incremental reroute
+route-7a,83b185b,final,2.98,0,8.54,37,0,,"trial: the AXI reset fix on route-6's scripts; first global route 8 tracks, 37 after the incremental reroute of the repairs; not kept"
+layout-b1,83b185b,final,7.64,0,7.65,14,0,,"trial in a scratch tree: B channels 4.86 um and M5 edge straps on the same netlist; first global route 2 tracks, 14 after the incremental reroute"
 layout-b2,83b185b,final,10.21,0,7.24,7,0,,trial: as layout-b1 with the guides from a whole global route of the repaired design (14 to 7 tracks); scripts kept for route-7
 route-7,3843798,final,6.94,0,6.65,6,0,,AXI readies and valids held off by the synchronizer output; B channels 4.81 um; M5 edge straps; whole final global route (first route 5 tracks); die 258.12 x 103.41 um
-axi-bench,8a6c0aa,sign-off bench,,,,,,,signoff run --only lock,design,bench after the AXI hold-off bench changes: lock 2 of 2, design 14 of 14, bench 15 of 15; resets 18321 cycles; line rate 99.98%; five AXI hold-off mutants each fail resets in the simulator
+axi-bench,8a6c0aa,sign-off bench,,,,,,,"signoff run --only lock,design,bench after the AXI hold-off bench changes: lock 2 of 2, design 14 of 14, bench 15 of 15; resets 18321 cycles; line rate 99.98%; five AXI hold-off mutants each fail resets in the simulator"
 xing-7,3843798,sign-off crossings,,,,,,,signoff run --only crossings on route-7: 40 registers reached by axi_rst_n with the reset in the take conditions; 6 after taking it out (6e34398); passes with the axi_rst_n crossing entry (f5e8c04)
 signoff-6,f5e8c04,sign-off,,,,6,0,,make signoff on a clean checkout of route-7 beside a --release run: the sign-off command was killed for memory after 29 minutes (size placement design structure grid bench crossings equiv coverage had passed); own checks to scan-final passed; the power bench build stopped on a Verilator internal error at the bench's fork (fixed in e093652); --release run stopped with it
 views-3,c895393,hand-off views,,,,,,,make views and views-check on the route-7 layout: 18 checks pass; 7 bad-input cases fail as they must; port slacks all positive at all three corners
-signoff-7,56cc750,sign-off,13.3,0,6.0,6,0,13368,release 1.0: make signoff SIGNOFF_JOBS=7 on a clean checkout of route-7 (DEF identical): SIGNOFF OPEN with only ir open (4.46%/4.17%; tool rows); own checks 9 pass, power-ratios open (idle 6.41%, partial 46.41%); own IR map 2.29%/1.82%; gated 97.22%, SLVT 19.23%; 260.1 mW (187.1 SRAM Liberty); 56674 cells
-release-1.0,56cc750,sign-off --release,13.3,0,6.0,6,0,13368,signoff run --release -j 7 on the same build: SIGNOFF FAIL (27 passed; failed: ir, the two drop rows); record check agrees with signoff-7's 23 figures
+signoff-7,56cc750,sign-off,13.3,0,6.0,6,0,13368,"release 1.0: make signoff SIGNOFF_JOBS=7 on a clean checkout of route-7 (DEF identical): SIGNOFF OPEN with only ir open (4.46%/4.17%; tool rows); own checks 9 pass, power-ratios open (idle 6.41%, partial 46.41%); own IR map 2.29%/1.82%; gated 97.22%, SLVT 19.23%; 260.1 mW (187.1 SRAM Liberty); 56674 cells"
+release-1.0,56cc750,sign-off --release,13.3,0,6.0,6,0,13368,"signoff run --release -j 7 on the same build: SIGNOFF FAIL (27 passed; failed: ir, the two drop rows); record check agrees with signoff-7's 23 figures"
 views-4,61033e9,hand-off views,,,,,,,make views-check on route-7's views with the new corner-order check: 20 checks pass (8 bad-input cases fail as they must); fast below typical below slow on all 5580 delay tables
 ir-retry,8af804e,sign-off --only power ir,,,,,,,signoff run --only power ir -j 4 on route-7 with signoff 1.6d: power passes (260.09 mW); ir open at 4.4589% VDD and 4.1747% VSS as in signoff-7; SIGNOFF PARTIAL
 layout-p1,8af804e,global route,1.97,0,8.77,6,,,route-7's scripts with -routability_driven on both placements (for this run only): placement identical to route-7; first route 5; not kept
@@ -59,5 +59,26 @@ layout-c45,089cf5b,global route,7.38,0,8.89,4,,,trial from route-7's scan stage 
 route-8,089cf5b,final,7.25,0,9.06,0,0,,channels capped at 35% cell density in global placement; global route first 0 and final 0; detailed route clean from 6481 violations; final DEF identical to the 0.35 trial's
 signoff-8a,8657219,sign-off,,,,0,,,make signoff SIGNOFF_JOBS=7 on a clean checkout of route-8 (final DEF identical): crossings failed 7 of 8 (the other entry for rst_n matched nothing; route-8's repair rebuilt the test-mode reset bypass so that the case analysis blocks it); stopped after 25 minutes
 xing-8,8657219,sign-off --only crossings,,,,,,,signoff run --only crossings on the same build without that entry: 7 of 7 pass; entry removed in a6c17d1
-signoff-8,a6c17d1,sign-off,7.42,0,8.34,0,0,13240,release 1.1: make signoff SIGNOFF_JOBS=7 on a clean checkout of route-8 (DEF identical): SIGNOFF OPEN with only ir open (4.44%/4.18%; tool rows); sign-off command 7727 s; own checks 9 pass, power-ratios open (idle 6.76%, partial 46.47%); own IR map 2.31%/1.83%; gated 97.22%, SLVT 20.80%; 260.5 mW (187.2 SRAM Liberty); 56674 cells
-release-1.1,a6c17d1,sign-off --release,7.42,0,8.34,0,0,13240,signoff run --release -j 7 on the same build beside signoff-8: SIGNOFF FAIL (27 passed; failed: ir, the two drop rows); record check agrees with signoff-8's 23 figures
+signoff-8,a6c17d1,sign-off,7.42,0,8.34,0,0,13240,"release 1.1: make signoff SIGNOFF_JOBS=7 on a clean checkout of route-8 (DEF identical): SIGNOFF OPEN with only ir open (4.44%/4.18%; tool rows); sign-off command 7727 s; own checks 9 pass, power-ratios open (idle 6.76%, partial 46.47%); own IR map 2.31%/1.83%; gated 97.22%, SLVT 20.80%; 260.5 mW (187.2 SRAM Liberty); 56674 cells"
+release-1.1,a6c17d1,sign-off --release,7.42,0,8.34,0,0,13240,"signoff run --release -j 7 on the same build beside signoff-8: SIGNOFF FAIL (27 passed; failed: ir, the two drop rows); record check agrees with signoff-8's 23 figures"
+power-8,3f345ef,own power scripts,,,,,,,route-8 built again from a clean tree of 3f345ef: make power-ratios power-breakdown gives 73.14 mW full load (idle 6.76%; partial 46.47%); breakdown by class clock 18.46; registers 23.52; logic 16.34; hold 5.77; repair 4.30; ports 4.39; leakage 0.36 mW; 12874 hold cells (5562 at scan inputs)
+layout-hb,8491298,final,6.17,0,8.80,0,0,,power trial from route-8's tree stage: delay cells HB1xp67 to HB4xp67 free for every repair (for this run only): 8146 hold cells; estimate 69.51 mW; first global route 1
+layout-hbm,8491298,final,4.75,0,6.71,1,0,,hb with hold margins 4 and 2 ps: 7241 hold cells; estimate 69.30 mW; not taken alone
+layout-so,8491298,final,6.01,0,6.19,0,0,,hbm with the scan chains ordered by clock leaf after the tree: hops across leaves 11839 to 3219; 4563 hold cells; estimate 68.34 mW
+layout-mc,8491298,final,3.69,0,6.90,0,0,,so with the macros fed two levels above their registers' leaves: hold cells at macro pins 1629 to 743; estimate 68.06 mW
+layout-rp,8491298,final,-2.52,-4.99,6.68,0,0,,mc with power recovery after the tree (for this run only): setup missed; estimate 67.96 mW; not taken
+layout-pb,8491298,final,-3.33,-3.37,6.28,0,0,,mc with delay cells at one-register inputs and BUFx2 at the other ports; setup repair took delay cells as buffers on the worst path; estimate 66.57 mW; not taken
+layout-cg,8491298,final,1.82,0,6.29,2,0,,pb with synthesis gating up to 32 flops a gate (for this run only): 1005 gates; not taken (overflow; setup; new netlist)
+layout-c1,8491298,final,11.33,0,2.42,0,0,,mc with delay cells for hold repair alone; HB3xp67 port cells and the reset bypasses kept: estimate 67.63 mW
+layout-c2,8491298,final,18.36,0,4.23,1,0,,c1 with the port budgets read again on each stage's wires: estimate 68.43 mW
+layout-c3,8491298,final,14.52,0,4.74,0,0,,c2 with BUFx2 at the other ports: 4141 hold cells; estimate 67.46 mW; bench 66.89 mW (run power-c3); taken as route-9
+layout-c4,8491298,final,17.22,0,2.14,1,0,,c3 with the router's hold repair kept to missed endpoints (for this run only): 1475 hold cells; bench 66.63 mW; idle 7.29%; partial 47.72% (run power-c4); final global route 1 track; not taken
+layout-c4b,8491298,final,17.22,0,2.14,1,0,,c4 with three rounds of moving cells from under the overflowing gcell edge and routing again: the edge moved and stayed; not taken
+layout-c5,8491298,final,12.08,0,2.11,3,0,,c4 with a setup margin of 10 ps: estimate 67.54 mW; not taken
+layout-c6,8491298,final,4.54,0,2.41,0,0,,c4 with the tree built to 65 ps slew at the slow corner: estimate 67.18 mW; clock class unchanged; not taken
+layout-c7,8491298,final,-2.36,-5.77,7.06,2,0,,c3 with the tree built to 65 ps: setup missed; estimate 66.63 mW; not taken
+layout-cg16,8491298,final,5.01,0,2.19,4,0,,c4 with synthesis gating up to 16 flops a gate (for this run only): 1425 gates; not taken
+layout-c9,8491298,final,6.15,0,6.25,1,0,,c3 with 2010 leaf gates sized down after the tree: estimate 67.21 mW; routed clock slew 56 ps at slow; final global route 1 track; not taken
+power-c3,8491298,own power scripts,,,,,,,make power-ratios power-breakdown on layout-c3 (final DEF identical to route-9's): 66.89 mW full load; idle 7.27%; partial 47.60%; hold 1.50 mW in 4141 cells (1455 at scan inputs; 1885 at register data; 762 at macro pins)
+power-c4,8491298,own power scripts,,,,,,,make power-ratios on layout-c4: 66.63 mW full load; idle 7.29%; partial 47.72%
+route-9,8491298,final,14.52,0,4.74,0,0,,delay cells for hold repair; scan order by clock leaf; macros clocked a level earlier; port budgets read on wires; hold margins 4 and 2 ps; HB3xp67 and BUFx2 port buffers; reset bypasses kept: first global route 3 and final 0; detailed route clean from 6374 violations; 73683 cells; utilization 67.6%; final DEF identical to layout-c3
