@@ -157,7 +157,9 @@ Ports        Clock       Budget outside       Left inside
 
 The budgets assume a ``BUFx4_ASAP7_75t_L`` driving each input and 5 fF on
 each output. Every port that switches goes through a buffer at the block's
-edge.
+edge: a ``BUFx2``, or an ``HB3xp67`` delay cell at each of the 1,321 inputs
+that feed one register (the rx data and framing), which gives most of the
+hold delay those registers need against an input delay of 0.
 
 The views check times each timing model in a top of its own against these
 budgets, with ideal clocks, so that the timer takes the model's arcs from its
