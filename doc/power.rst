@@ -30,11 +30,17 @@ taps, fillers and decaps.
 =============================== ================= ================= ==============
 Netlist                         Gated registers   SLVT cells        Limits
 =============================== ================= ================= ==============
-synthesis                       17,168 of 17,678  6,392 of 56,872   95% / 28%
-                                (97.12%)          (11.24%)
-routed layout                   17,169 of 17,679  17,508 of 80,737  95% / 28%
-                                (97.12%)          (21.69%)
+synthesis                       17,163 of 17,654  6,809 of 56,674   95% / 28%
+                                (97.2%)           (12.0%)
+routed layout, route-9          17,164 of 17,655  18,135 of 73,683  95% / 28%
+                                (97.22%)          (24.61%)
 =============================== ================= ================= ==============
+
+The synthesis figures are those that synthesis prints for the netlist of
+release 1.1 and 1.2, and the routed ones those of run signoff-9's own
+checks. Route-8 had
+20.80% SLVT of 83,030 cells: route-9 has 9,350 fewer cells, most of them LVT
+hold cells, and repair after the tree set about 860 more cells to SLVT.
 
 Both pass. The 510 ungated registers are more than the specification counts
 (about 75). Most of them are in the allocator (295), the csr (79), the AXI
@@ -227,7 +233,10 @@ Release 1.2 aimed at 10% less full-load standard-cell power than release 1.1
 (73.14 mW), which is 65.8 mW, with the function, outline, pins, constraints
 and limits unchanged. Route-9 reaches 66.89 mW, 8.5% less, and the aim stays
 a listed miss. The trials behind it are in the run record Power trials on
-route-8. By class, in mW (``make power-breakdown``, route-8 in run power-8,
+route-8. They were ranked with ``make power-estimate``, which reads a layout
+with the workload activity of another run on the same netlist and lets the
+timer propagate it to the cells that the file does not name. It read 0.6 to
+0.9 mW above the bench on the two layouts measured both ways. By class, in mW (``make power-breakdown``, route-8 in run power-8,
 route-9 in run power-c3):
 
 =========== ========= ========= ========= =========
@@ -338,38 +347,41 @@ one 2 um bin a pixel, coloured by the worst drop in the bin.
 .. image:: images/pfu_ir_map.png
    :alt: Static IR drop of VDD and VSS at 1.25 times full load
 
-Results on the layout of run route-8 (the own checks of run signoff-8),
+Results on the layout of run route-9 (run ir-9, on the DEF and the
+``workload`` activity of run power-c3, the same layout as signoff-9's),
 against the earlier grids:
 
 ============ =================== =================== =================== ============
 Rail         First grid          Rebuilt grid        Present grid        Limit
-             (power-2, route-3)  (power-3, route-4)  (signoff-8, route-8)
+             (power-2, route-3)  (power-3, route-4)  (ir-9, route-9)
 ============ =================== =================== =================== ============
-VDD          106.0 mV (15.2%)    22.86 mV (3.27%)    16.14 mV (2.31%)    21 mV (3%)
-VSS          53.8 mV (7.7%)      15.80 mV (2.26%)    12.82 mV (1.83%)    21 mV (3%)
+VDD          106.0 mV (15.2%)    22.86 mV (3.27%)    14.14 mV (2.02%)    21 mV (3%)
+VSS          53.8 mV (7.7%)      15.80 mV (2.26%)    12.17 mV (1.74%)    21 mV (3%)
 ============ =================== =================== =================== ============
 
-Both rails pass, VDD with a margin of 0.7 points and VSS of 1.2. Route-7 read
-16.04 mV (2.29%) and 12.76 mV (1.82%) on the same grid (run signoff-7), and
-route-6 16.15 mV (2.31%) and 14.23 mV (2.03%) (run power-5-ir). The present
-grid adds four things to the rebuilt one (runs/grid_strengthening.rst,
-runs/route_7.rst): short M5 straps over the channel rows that ended up to 4.5
-um from a strap of their net, one more M6 and M7 strap at each core edge for
-the net that lay half a pitch further in, M5 straps at 1.08 um over the table
-macros, and M5 straps at the east and west core edges for the nets whose
-outermost strap lay beyond 1.75 um of the row ends. On route-8 the worst VDD
-pin is a clock buffer in the top row of the north band far from the bumps (x =
-247 um), and the worst VSS pin a filler in the bottom rows of the south band
-(x = 245 um), with no hot spot standing out in the map.
+Both rails pass, VDD with a margin of 1.0 point and VSS of 1.3. Route-8 read
+16.14 mV (2.31%) and 12.82 mV (1.83%) on the same grid (run signoff-8), with
+6.3 mW more standard-cell power at full load, route-7 16.04 mV (2.29%) and
+12.76 mV (1.82%) (run signoff-7), and route-6 16.15 mV (2.31%) and 14.23 mV
+(2.03%) (run power-5-ir). The present grid adds four things to the rebuilt
+one (runs/grid_strengthening.rst, runs/route_7.rst): short M5 straps over the
+channel rows that ended up to 4.5 um from a strap of their net, one more M6
+and M7 strap at each core edge for the net that lay half a pitch further in,
+M5 straps at 1.08 um over the table macros, and M5 straps at the east and
+west core edges for the nets whose outermost strap lay beyond 1.75 um of the
+row ends. On route-9 the worst VDD pin is a port buffer in the top row at the
+west end (x = 9.6 um), and the worst VSS pin a filler in the north band (x =
+76.5 um), with no hot spot standing out in the map.
 
 Sign-off's drop check takes each SRAM's power from its Liberty view, 8.2 mW
 for a buffer macro and 4.2 mW for a table macro at full load, 187 mW of the
-261 mW it counts (run signoff-8), against 24 mW for the requirements'
+@@SOPOWER@@ mW it counts (run signoff-9), against 24 mW for the requirements'
 estimates. It cannot take the estimate as a macro's whole power, so its
 figures are well above the requirement's load, and its two drop rows stay open
-as a fault of the command. On route-8 it reads 4.44% on VDD and 4.18% on VSS
-against 2.4% (run signoff-8), worst at the ``l3`` table macro for VDD and at a
-``fab`` buffer macro for VSS, and on route-7 4.46% and 4.17% (run signoff-7).
+as a fault of the command. On route-9 it reads 4.38% on VDD and 4.14% on VSS
+against 2.4% (run signoff-9), worst at the ``l3`` table macro for VDD and at a
+``fab`` buffer macro for VSS, on route-8 4.44% and 4.18% (run signoff-8) and on
+route-7 4.46% and 4.17% (run signoff-7).
 The grid took these from 5.27% and 7.37% on route-4 and from 4.64% and 4.27%
 on route-6, where the worst VDD pin was the ``fab`` table macro at the east
 edge. Route-7 adds M5 straps at the east and west core edges.
@@ -398,10 +410,10 @@ points and resistances), it matches sign-off to 0.01 points. So the map's grid
 model and feed are the same as sign-off's, and the difference lies in how the
 two activity runs spread the load over the cells near the worst pins. We keep
 the map's load, which is the one the requirement names, and read its margin
-(2.31% against 3% on route-6, 2.29% on route-7, 2.31% on route-8) with this
-difference in mind. The cross-check was not repeated on route-7 or route-8.
-If the same 9% applies there, the map's 2.31% stands for about 2.5%, still
-below 3%.
+(2.31% against 3% on route-6, 2.29% on route-7, 2.31% on route-8, 2.02% on
+route-9) with this difference in mind. The cross-check was not repeated on
+route-7, route-8 or route-9. If the same 9% applies there, the map's 2.02%
+stands for about 2.2%, still below 3%.
 
 Clock-pin slew
 --------------

@@ -42,10 +42,11 @@ Estimate used to judge the trials
 
 A gate-level bench run takes about an hour a layout, so each trial was judged
 by an estimate: its routed DEF and SPEF at the typical corner, with the
-workload activity of power-8. Cells that route-8 lacks take the activity that
-the timer propagates from their inputs. On route-8 itself the estimate is the
-measured 73.14 mW. The layouts that went further were measured on the bench
-(run record Release 1.2).
+workload activity of power-8 (``make power-estimate POWER_DEF=...
+POWER_SPEF=... POWER_ESTIMATE_SAIF=...``). Cells that route-8 lacks take the
+activity that the timer propagates from their inputs. On route-8 itself the
+estimate is the measured 73.14 mW. Two layouts were also measured on the
+bench, below.
 
 Trials
 ------

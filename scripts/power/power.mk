@@ -40,7 +40,7 @@ POWER_ENV = FLOW_PLATFORM=$(POWER_PLATFORM) POWER_SDC=$(POWER_SDC) POWER_SPEF=$(
 POWER_RUN_OPENROAD = $(POWER_OPENROAD) -no_init -exit -threads $(POWER_THREADS)
 POWER_SCRIPTS := scripts/power/common.tcl scripts/power/parasitics.tcl
 
-.PHONY: gating-share power-ratios power-breakdown ir-map power-activity power-bad-inputs power-clean
+.PHONY: gating-share power-ratios power-breakdown power-estimate ir-map power-activity power-bad-inputs power-clean
 
 # GATING AND VT SHARE
 gating-share:
@@ -114,6 +114,16 @@ power-breakdown:
 	    status=$$?; grep -h "^breakdown:\|POWER-ERROR\|^Error" $(POWER_BREAKDOWN_DIR)/breakdown.out; \
 	    if [ $$status -eq 0 ]; then grep -v '^#' $(POWER_BREAKDOWN_DIR)/breakdown.tsv | column -t -s "$$(printf '\t')"; fi; \
 	    exit $$status
+
+# ESTIMATE
+# A layout read with the activity of another run on the same netlist, which
+# ranks layout trials without a bench run of their own.
+POWER_ESTIMATE_SAIF ?= $(POWER_DIR)/runs/workload.saif
+power-estimate:
+	@mkdir -p $(POWER_DIR)
+	@$(POWER_ENV) POWER_DEF=$(POWER_DEF) POWER_SAIF=$(POWER_ESTIMATE_SAIF) \
+	    $(POWER_RUN_OPENROAD) -log $(POWER_DIR)/estimate.log scripts/power/power_estimate.tcl > /dev/null 2>&1; \
+	    status=$$?; grep -h "^estimate:\|POWER-ERROR\|^Error" $(POWER_DIR)/estimate.log; exit $$status
 
 # IR DROP
 ir-map: $(POWER_DIR)/runs/workload.saif $(POWER_DEF) $(POWER_SOURCES)

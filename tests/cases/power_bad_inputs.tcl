@@ -74,3 +74,7 @@ case breakdown_saif_missing openroad scripts/power/power_breakdown.tcl {
     POWER_SAIF_DIR tests/fixtures/power
     POWER_BREAKDOWN breakdown.tsv
 } {{missing input: 'tests/fixtures/power/workload.saif'}}
+
+case estimate_saif_missing openroad scripts/power/power_estimate.tcl {
+    POWER_SAIF tests/fixtures/power/workload.saif
+} {{missing input: 'tests/fixtures/power/workload.saif'}}
