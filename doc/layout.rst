@@ -690,11 +690,13 @@ setup path is again the allocator's grant loop, and the second an output of
 twenty.
 
 Route-8 ended at +7.3 ps and +9.1 ps, with its worst path on ``l2``'s table
-read, and route-7 at +6.9 ps and +6.7 ps on the grant loop. Sign-off's figures
-for route-9 are in the run record Release 1.2. The flow used to repair hold to
-10 ps, because on the first routed layout sign-off read a hold path 4.6 ps
-worse than the flow did. The cause was the reference register of the port
-budgets, which the flow picked before the wires were in (Clock tree, above).
+read, and route-7 at +6.9 ps and +6.7 ps on the grant loop. Sign-off read
+route-9 at +19.9 ps setup (slow) and +5.7 ps hold (fast) in all three modes
+(run signoff-9, run record Release 1.2), 5.4 and 1.0 ps better than the flow.
+The flow used to repair hold to 10 ps, because on the first routed layout
+sign-off read a hold path 4.6 ps worse than the flow did. The cause was the
+reference register of the port budgets, which the flow picked before the wires
+were in (Clock tree, above).
 
 .. image:: images/pfu_routed.png
    :width: 100%

@@ -94,7 +94,8 @@ window starts 300 cycles after ``l0`` and ``fab`` begin to send to each other
 at line rate. Both are steady for their whole length.
 
 Results on the routed layout of run route-9 (``pfu_final.def`` and its SPEF,
-run power-c3 on the same DEF, release 1.2):
+from the own checks of the whole sign-off run signoff-9, release 1.2, and the
+same in run power-c3 on the same DEF):
 
 ============ ================= ========== ====================
 Run          Standard cells    Ratio      Limit
@@ -375,7 +376,7 @@ west end (x = 9.6 um), and the worst VSS pin a filler in the north band (x =
 
 Sign-off's drop check takes each SRAM's power from its Liberty view, 8.2 mW
 for a buffer macro and 4.2 mW for a table macro at full load, 187 mW of the
-@@SOPOWER@@ mW it counts (run signoff-9), against 24 mW for the requirements'
+255 mW it counts (run signoff-9), against 24 mW for the requirements'
 estimates. It cannot take the estimate as a macro's whole power, so its
 figures are well above the requirement's load, and its two drop rows stay open
 as a fault of the command. On route-9 it reads 4.38% on VDD and 4.14% on VSS

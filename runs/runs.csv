@@ -82,3 +82,6 @@ layout-c9,8491298,final,6.15,0,6.25,1,0,,c3 with 2010 leaf gates sized down afte
 power-c3,8491298,own power scripts,,,,,,,make power-ratios power-breakdown on layout-c3 (final DEF identical to route-9's): 66.89 mW full load; idle 7.27%; partial 47.60%; hold 1.50 mW in 4141 cells (1455 at scan inputs; 1885 at register data; 762 at macro pins)
 power-c4,8491298,own power scripts,,,,,,,make power-ratios on layout-c4: 66.63 mW full load; idle 7.29%; partial 47.72%
 route-9,8491298,final,14.52,0,4.74,0,0,,delay cells for hold repair; scan order by clock leaf; macros clocked a level earlier; port budgets read on wires; hold margins 4 and 2 ps; HB3xp67 and BUFx2 port buffers; reset bypasses kept: first global route 3 and final 0; detailed route clean from 6374 violations; 73683 cells; utilization 67.6%; final DEF identical to layout-c3
+ir-9,cb7a1a1,own IR map,,,,,,,make ir-map on route-9's DEF with the workload activity of power-c3: 14.14 mV (2.02%) VDD at a port buffer in the top row and 12.17 mV (1.74%) VSS at 1.25 times full load
+signoff-9,cb7a1a1,sign-off,19.95,0,5.75,0,0,12357,release 1.2: make signoff SIGNOFF_JOBS=7 on a clean checkout of route-9 (final DEF identical): SIGNOFF OPEN with only ir open (4.38% and 4.14%; tool rows); sign-off command about 7090 s; own checks 9 pass and power-ratios open (66.89 mW full load; idle 7.27%; partial 47.60%); own IR map 2.02% and 1.74%; gated 97.22%; SLVT 24.61%; 254.6 mW (187.2 SRAM Liberty); 73683 placed cells
+release-1.2,cb7a1a1,sign-off --release,19.95,0,5.75,0,0,12357,signoff run --release -j 7 on the same build beside signoff-9: SIGNOFF FAIL (27 passed; failed: ir; the two drop rows); record check agrees with signoff-9's 23 figures
