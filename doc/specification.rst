@@ -898,6 +898,117 @@ registers, and an ungated branch runs north through a macro channel to the
 rx and ``P_tx_crd`` capture registers in the north band. ``axi_clk`` has its
 own small tree in the south band.
 
+Spare cells
+-----------
+
+From release 1.3 on, the block carries spare cells, so that a late functional
+fix can be made in the metal and via layers alone, on the base's cells as
+they stand. The plan below is flow/spares.plan; the placement stage builds
+it, and the spare check counts it at the final DEF.
+
+**Mix.** Each cluster holds one of each of these, all LVT:
+
+=========== ===================== =====================================================
+Kind        Cell                  Use in a fix
+=========== ===================== =====================================================
+``nand2``   ``NAND2x1``           any gate, with an inverter
+``nor2``    ``NOR2x1``            any gate, with an inverter
+``inv``     ``INVx1``             polarity, or a pair as a delay
+``and2``    ``AND2x2``            a qualifying term
+``or2``     ``OR2x2``             a merging term
+``aoi21``   ``AOI21x1``           and-or with inverted output
+``oai21``   ``OAI21x1``           or-and with inverted output
+``xor2``    ``XOR2x1``            a compare or a parity bit
+``xnor2``   ``XNOR2x1``           a compare
+``ao22``    ``AO22x1``            a 2:1 mux with an inverter for the select
+``buf2``    ``BUFx2``             a buffer of the flow's port drive
+``buf4``    ``BUFx4f``            a buffer for a longer net or more loads
+``flop``    ``SDFHx1``            a state bit, the same scan flop as the design's
+``tiehi``   ``TIEHIx1``           holds the inputs of ``nand2``, ``and2``, ``oai21``
+``tielo``   ``TIELOx1``           holds every other spare input
+=========== ===================== =====================================================
+
+Drives are the smallest whole ones the kit offers for each function: the flow
+keeps fractional drives (``xp33`` to ``xp67``) out of the design for their pin
+density, and a fix rarely drives more than a few loads. The two buffers cover
+a short and a long net. The Vt is LVT, the design's base Vt, in which most of
+its flops and gates stand: SLVT would leak several times as much in 1,410 idle
+cells and count against the SLVT limit, while a fix that needs the speed of
+SLVT can't get it in metal anyway, since the Vt is in the base layers.
+
+**Ties.** Each cluster has its own ``TIEHIx1`` and ``TIELOx1``; every input of
+a spare is on one of the two tie nets ``spare_C_hi`` and ``spare_C_lo``, and
+every output is open. A fix that takes a spare moves its inputs off the tie
+net and keeps the cluster's ties for the constants that it may need. Both tie
+levels have loads in every cluster, so that both stay routed.
+
+**Count and place.** 94 clusters of 15 cells, 1,410 cells, about 2% of the
+placed cells (route-9 had 73,683 after routing):
+
+* a grid of 3 rows by 13 columns over each of the two standard-cell bands,
+  78 clusters. The grid pitch is 19.7 um across and 11.2 um (south) or
+  11.8 um (north) up, and keeps 2.16 um from the macro row's edges, where the
+  channel mouths are. With the clusters where route-10 placed them, no point
+  of a band lies more than 14.8 um from a cluster's centre, within the 20 um
+  asked;
+* 16 more where a fix is likeliest: two at each slice's egress link credit
+  counters (``credit_q``, 10), three along the allocator, two in the csr and
+  one in the AXI slave. Each sits at the centre of the registers or cells of
+  its part, split west to east.
+
+Each cluster goes to the emptiest spot of its size within 3.24 um of its
+point, measured from the placement before legalization, so that legalization
+moves few cells. The global route of route-9 overflowed in one spot only,
+at the top of the south band under ``l2``; its guides put the most wires just
+above the macro row in the north band and around the allocator. The grid
+rows lie clear of both edges of the macro row, and the spots take the
+emptiest space. A cluster is three to five rows of 0.27 um by about 2.7 um.
+
+**Names.** ``spare_C_K``, with the cluster ``C`` (``s0_00`` to ``s2_12`` in
+the south, ``n0_00`` to ``n2_12`` in the north, ``credit0_1`` to
+``credit4_2``, ``allocator_1`` to ``allocator_3``, ``csr_1``, ``csr_2``,
+``axi_1``) and the kind ``K`` from the table.
+
+**Kept as placed.** The spares are placed after the placement stage's repair
+and legalized with the rest, and are then fixed (LOCKED, written FIXED in the
+DEF). Every later legalization leaves them where they are; the gates and the
+tie nets are dont_touch, so no repair resizes, removes or buffers them. The
+flops are not dont_touch, because the clock tree builder stops on a
+dont_touch flop; with their clock tied low they lie on no timed path, so no
+repair sees them. The spare check reads the final DEF and fails if a spare is
+missing, extra, of another master, not fixed, moved since the placement
+stage, in use, or has an input on no net.
+
+**Spare flops.** The flops are tied off: clock, data, scan input and scan
+enable all on ``spare_C_lo``, and they are on no scan chain. The choice and
+its costs:
+
+============================ ====================================== ======================================
+Cost                         Tied off (chosen)                      As sinks of a clock leaf
+============================ ====================================== ======================================
+clock power                  none                                   about 2.5 uW each at full load
+                                                                    (0.49 fF clock pin and about 1 fJ of
+                                                                    internal energy a cycle, plus the
+                                                                    leaf's share), 0.24 mW for 94
+                                                                    *(estimate)*
+gating share                 counted as 94 ungated registers        gated or not as their leaf is
+skew once a fix uses one     its clock pin joins the nearest leaf   none: already balanced
+                             of the right clock and gate, one more
+                             0.5 fF on that leaf, about 1 ps there
+test coverage of the spares  none until used; a used flop joins a   shift and capture test the flop,
+                             chain by the same fix, which also       but its logic stays untested
+                             moves that chain's length by one
+============================ ====================================== ======================================
+
+A fix that uses a spare flop therefore takes three extra connections: the
+clock from a leaf net of the logic it joins, the scan input and output from a
+neighbour in a chain, and the scan enable from ``scan_en``.
+
+**How a fix uses them.** A fix is written as a patch (new nets, and pins
+connected or disconnected) and applied by the flow's metal-only ECO stage to
+the base's final database, which routes only the nets that it touches; see
+Cantan-PFU layout notes (Metal-only ECO).
+
 Verification
 ------------
 

@@ -241,9 +241,20 @@ proc check_lockup {index latch launch capture} {
 }
 
 set scan_flops {}
+set spare_flops {}
 set all_latches {}
 foreach inst [$block getInsts] {
     if {[is_latch $inst]} { lappend all_latches $inst }
+    # Spare flops stay off the chains, tied low (the specification's section
+    # Spare cells); scripts/spares_check.py counts them against the plan.
+    if {[is_scan_flop $inst] && [string match spare_* [$inst getName]]} {
+        lappend spare_flops $inst
+        foreach pin {CLK SE SI D} {
+            set net [[$inst findITerm $pin] getNet]
+            expect {$net ne "NULL" && [string match spare_*_lo [$net getName]]} {spare flop [$inst getName] has $pin off its tie-low net}
+        }
+        continue
+    }
     if {[is_scan_flop $inst]} {
         lappend scan_flops $inst
         set net [[$inst findITerm SE] getNet]
@@ -346,7 +357,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-puts "check: [llength $macros] macros, [llength $scan_flops] scan flops, $wired routed signal nets"
+puts "check: [llength $macros] macros, [llength $scan_flops] scan flops, [llength $spare_flops] spare flops off the chains, $wired routed signal nets"
 
 if {$errors} {
     puts "CHECK FAILED: $errors faults"

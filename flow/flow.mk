@@ -31,7 +31,7 @@ flow_inputs_2_pins      := flow/pfu.pins
 flow_inputs_5_grid      := flow/channel_straps.tcl
 flow_inputs_6_scan      := flow/scan_common.tcl
 flow_inputs_7_place     := $(FLOW_CONSTRAINTS) flow/scan_stitch.tcl flow/scan_common.tcl
-flow_inputs_8_detail    := $(FLOW_CONSTRAINTS)
+flow_inputs_8_detail    := $(FLOW_CONSTRAINTS) flow/spares.tcl flow/spares.plan
 flow_inputs_9_cts       := $(FLOW_CONSTRAINTS) flow/scan_common.tcl flow/scan_order.tcl
 flow_inputs_10_groute   := $(FLOW_CONSTRAINTS)
 flow_inputs_11_route    := $(FLOW_CONSTRAINTS)
@@ -247,3 +247,23 @@ flow-slack: $(FLOW_RESULTS)/13_final.odb
 	flow/slack.sh $(FLOW_RESULTS)/13_final.timing.rpt
 	@if flow/slack.sh tests/cases/slack_negative.rpt /dev/null > /dev/null; then \
 	    echo "slack: the negative case passed"; exit 1; else echo "slack: the negative case fails as it must"; fi
+
+# SPARE CELLS
+# The spares at the final DEF against flow/spares.plan and against the DEF of
+# the stage that placed them. The bad copy has one spare removed, one moved,
+# one taken into use and one input left on no net, and must fail on all four.
+SPARES_CHECK = python3 scripts/spares_check.py flow/spares.plan
+SPARES_BAD = -e '/^    - spare_n1_06_xor2 /d' \
+             -e 's/^\(    - spare_s2_12_flop SDFHx1_ASAP7_75t_L + FIXED ( \)[0-9]*/\1108/' \
+             -e 's/^\(    - _000002_ \)/\1( spare_s0_00_inv Y ) /' \
+             -e 's/( spare_csr_1_buf2 A ) //'
+.PHONY: flow-spares
+flow-spares: $(FLOW_RESULTS)/13_final.odb
+	$(SPARES_CHECK) $(FLOW_RESULTS)/pfu_final.def $(FLOW_RESULTS)/8_detail.def --table $(FLOW_RESULTS)/spares_counts.txt
+	@sed $(SPARES_BAD) $(FLOW_RESULTS)/pfu_final.def > $(FLOW_RESULTS)/spares_bad.def
+	@if $(SPARES_CHECK) $(FLOW_RESULTS)/spares_bad.def $(FLOW_RESULTS)/8_detail.def > $(FLOW_RESULTS)/spares_bad.log; then \
+	    echo "spares: the bad copy passed"; exit 1; fi; \
+	faults=$$(grep -c "^SPARES FAIL" $(FLOW_RESULTS)/spares_bad.log); \
+	if [ "$$faults" -ne 4 ]; then echo "spares: the bad copy gave $$faults faults, not 4"; cat $(FLOW_RESULTS)/spares_bad.log; exit 1; fi; \
+	grep "^SPARES FAIL" $(FLOW_RESULTS)/spares_bad.log; echo "spares: the bad copy fails on all four faults as it must"; \
+	rm -f $(FLOW_RESULTS)/spares_bad.def

@@ -94,8 +94,21 @@ set last [lindex $flops($synchronizer) end]
 $last rename "u_fault_sync.stage_q\[0\]"
 lappend check "CHECK FAIL: chain $synchronizer ends on the synchronizer stage"
 lappend check "CHECK FAIL: \[0-9\]+ scan flops or latches are in no chain"
-lappend check "CHECK FAILED"
 puts "fault: chain $synchronizer ends on [$last getName]"
+
+# A spare flop's scan enable is taken off its tie net onto scan_en.
+set spare ""
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} { set spare $inst; break }
+}
+if {$spare eq ""} { fail "no spare flop in the design" }
+set enable [[$block findBTerm $scan_enable] getNet]
+[[$spare findITerm SE] getNet] setDoNotTouch 0
+disconnect_pin $spare SE
+[$spare findITerm SE] connect $enable
+lappend check "CHECK FAIL: spare flop [$spare getName] has SE off its tie-low net"
+puts "fault: [$spare getName] takes its scan enable from $scan_enable"
+lappend check "CHECK FAILED"
 
 write_def $out/chain_faults.def
 
