@@ -127,14 +127,16 @@ FLOW_CELL_GDS = $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_PLATFOR
 FLOW_GDS_ALLOW_EMPTY ?= ^fake
 KLAYOUT ?= klayout
 
-$(FLOW_RESULTS)/pfu.gds: $(FLOW_RESULTS)/pfu_final.def flow/gds.py
-	@echo "flow: gds"
-	@start=$$(date +%s); \
-	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_GDS_DEF=$< FLOW_GDS=$@ FLOW_GDS_LEFS="$(FLOW_LEFS)" \
+# flow_gds streams DEF $1 to GDS $2 in folder $3.
+flow_gds = @echo "flow: gds $2"; start=$$(date +%s); \
+	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_GDS_DEF=$1 FLOW_GDS=$2 FLOW_GDS_LEFS="$(FLOW_LEFS)" \
 	    FLOW_GDS_CELLS="$(FLOW_CELL_GDS)" FLOW_GDS_ALLOW_EMPTY='$(FLOW_GDS_ALLOW_EMPTY)' \
-	    $(KLAYOUT) -zz -r flow/gds.py > $(FLOW_RESULTS)/gds.log 2>&1 || { tail -n 20 $(FLOW_RESULTS)/gds.log; rm -f $@; exit 1; }; \
-	test -s $@ || { echo "flow: no GDS written"; exit 1; }; \
-	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_RESULTS)/times.txt
+	    $(KLAYOUT) -zz -r flow/gds.py > $3/gds.log 2>&1 || { tail -n 20 $3/gds.log; rm -f $2; exit 1; }; \
+	test -s $2 || { echo "flow: no GDS written"; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $3/times.txt
+
+$(FLOW_RESULTS)/pfu.gds: $(FLOW_RESULTS)/pfu_final.def flow/gds.py
+	$(call flow_gds,$<,$@,$(FLOW_RESULTS))
 
 # HAND-OFF VIEWS
 # The database, DEF, GDS, abstract LEF, netlists for simulation and for LVS,
@@ -267,3 +269,52 @@ flow-spares: $(FLOW_RESULTS)/13_final.odb
 	if [ "$$faults" -ne 4 ]; then echo "spares: the bad copy gave $$faults faults, not 4"; cat $(FLOW_RESULTS)/spares_bad.log; exit 1; fi; \
 	grep "^SPARES FAIL" $(FLOW_RESULTS)/spares_bad.log; echo "spares: the bad copy fails on all four faults as it must"; \
 	rm -f $(FLOW_RESULTS)/spares_bad.def
+
+# METAL-ONLY ECO
+# make flow-eco ECO=NAME applies flow/eco/NAME.patch to the final database
+# (flow/eco_patch.tcl) and writes $(FLOW_RESULTS)/eco/NAME: 14_patch.odb,
+# pfu_final.def, pfu.spef, pfu.gds and the reports, beside a copy of the base's
+# final DEF. flow-eco-check then holds the result to the plan (the patch's
+# spares in use, the rest as placed) and lists the layers that changed;
+# flow-eco-signoff runs sign-off on it with a scratch configuration that adds
+# [frozen] against the base.
+ECO ?= rehearsal
+ECO_PATCH = flow/eco/$(ECO).patch
+ECO_RESULTS = $(FLOW_RESULTS)/eco/$(ECO)
+ECO_CHECKS ?= frozen,equiv,lvs,drc,routing,antenna,slack,electrical,structure,placement
+ECO_SIGNOFF_JOBS ?= 4
+.PHONY: flow-eco flow-eco-check flow-eco-signoff
+flow-eco: $(ECO_RESULTS)/pfu.gds
+
+$(ECO_RESULTS)/14_patch.odb: $(FLOW_RESULTS)/13_final.odb $(FLOW_RESULTS)/pfu_final.def $(ECO_PATCH) flow/eco_patch.tcl $(FLOW_COMMON)
+	@rm -rf $(ECO_RESULTS); mkdir -p $(ECO_RESULTS)
+	@cp $(FLOW_RESULTS)/pfu_final.def $(ECO_RESULTS)/base_final.def
+	@echo "flow: eco $(ECO)"; start=$$(date +%s); \
+	FLOW_RESULTS=$(ECO_RESULTS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	    FLOW_THREADS=$(FLOW_THREADS) ECO_BASE=$(FLOW_RESULTS)/13_final.odb ECO_PATCH=$(ECO_PATCH) \
+	    $(PNR) -no_init -exit -threads $(FLOW_THREADS) -log $(ECO_RESULTS)/14_patch.log flow/eco_patch.tcl > /dev/null 2>&1 \
+	    || { tail -n 20 $(ECO_RESULTS)/14_patch.log; exit 1; }; \
+	echo "14_patch $$(( $$(date +%s) - start )) s" | tee -a $(ECO_RESULTS)/times.txt
+	@grep "^eco: " $(ECO_RESULTS)/14_patch.log
+
+$(ECO_RESULTS)/pfu_final.def: $(ECO_RESULTS)/14_patch.odb
+	@test -f $@
+
+$(ECO_RESULTS)/pfu.gds: $(ECO_RESULTS)/pfu_final.def flow/gds.py
+	$(call flow_gds,$<,$@,$(ECO_RESULTS))
+
+flow-eco-check: $(ECO_RESULTS)/pfu.gds
+	$(SPARES_CHECK) $(ECO_RESULTS)/pfu_final.def $(FLOW_RESULTS)/8_detail.def \
+	    --in-use $$(grep -o '\bspare_[A-Za-z0-9_]*' $(ECO_PATCH) | grep -v '_\(hi\|lo\)$$' | sort -u) \
+	    --table $(ECO_RESULTS)/spares_counts.txt
+	python3 scripts/def_layer_diff.py $(ECO_RESULTS)/base_final.def $(ECO_RESULTS)/pfu_final.def --table $(ECO_RESULTS)/layers.txt
+
+$(ECO_RESULTS)/pfu_eco.toml: signoff/pfu.toml $(ECO_RESULTS)/14_patch.odb
+	@sed -e 's|^def = .*|def = "$(ECO_RESULTS)/pfu_final.def"|' -e 's|^gds = .*|gds = "$(ECO_RESULTS)/pfu.gds"|' $< > $@
+	@printf '\n# Metal-only patch $(ECO) against its base, written by flow/flow.mk\n[frozen]\nstart = "%s"\nkeep = ["base_layers", "pins", "pin_order", "outline"]\n' \
+	    $(ECO_RESULTS)/base_final.def >> $@
+	@grep -q '^def = "$(ECO_RESULTS)/pfu_final.def"' $@ && grep -q '^gds = "$(ECO_RESULTS)/pfu.gds"' $@ \
+	    || { echo "flow: the scratch configuration does not name the patched layout"; exit 1; }
+
+flow-eco-signoff: $(ECO_RESULTS)/pfu.gds $(ECO_RESULTS)/pfu_eco.toml
+	signoff run $(ECO_RESULTS)/pfu_eco.toml -j $(ECO_SIGNOFF_JOBS) --only $(ECO_CHECKS) --out $(SIGNOFF_OUT)/eco_$(ECO)
