@@ -308,6 +308,20 @@ flow-eco-check: $(ECO_RESULTS)/pfu.gds
 	    --in-use $$(grep -o '\bspare_[A-Za-z0-9_]*' $(ECO_PATCH) | grep -v '_\(hi\|lo\)$$' | sort -u) \
 	    --table $(ECO_RESULTS)/spares_counts.txt
 	python3 scripts/def_layer_diff.py $(ECO_RESULTS)/base_final.def $(ECO_RESULTS)/pfu_final.def --table $(ECO_RESULTS)/layers.txt
+	@if python3 scripts/def_layer_diff.py $(FLOW_RESULTS)/12_eco.def $(ECO_RESULTS)/pfu_final.def > $(ECO_RESULTS)/layers_bad.log; then \
+	    echo "eco: the layer comparison passed a layout without fill"; exit 1; fi; \
+	grep -q "^DIFF FAIL: the components differ" $(ECO_RESULTS)/layers_bad.log || { cat $(ECO_RESULTS)/layers_bad.log; exit 1; }; \
+	echo "eco: the layer comparison fails on the layout without fill as it must"
+	@rm -rf $(ECO_RESULTS)/bad; mkdir -p $(ECO_RESULTS)/bad; \
+	if FLOW_RESULTS=$(ECO_RESULTS)/bad FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	    FLOW_THREADS=$(FLOW_THREADS) ECO_BASE=$(FLOW_RESULTS)/13_final.odb ECO_PATCH=tests/cases/eco_bad.patch \
+	    $(PNR) -no_init -exit -threads $(FLOW_THREADS) -log $(ECO_RESULTS)/bad/14_patch.log flow/eco_patch.tcl \
+	    > $(ECO_RESULTS)/bad/14_patch.out 2>&1; then \
+	    echo "eco: the stage took the bad patch"; exit 1; fi; \
+	grep -q "FLOW-ERROR: tests/cases/eco_bad.patch line 4: no cell no_such_cell" $(ECO_RESULTS)/bad/14_patch.out \
+	    || { tail -n 5 $(ECO_RESULTS)/bad/14_patch.out; exit 1; }; \
+	test ! -e $(ECO_RESULTS)/bad/14_patch.odb || { echo "eco: the bad patch left a database"; exit 1; }; \
+	echo "eco: the stage refuses the bad patch as it must"
 
 $(ECO_RESULTS)/pfu_eco.toml: signoff/pfu.toml $(ECO_RESULTS)/14_patch.odb
 	@sed -e 's|^def = .*|def = "$(ECO_RESULTS)/pfu_final.def"|' -e 's|^gds = .*|gds = "$(ECO_RESULTS)/pfu.gds"|' $< > $@
