@@ -20,18 +20,21 @@ foreach port $north_ports {group colour} $slice_groups {
 dict set parts allocator {4 #ff4040}
 dict set parts crossbar {12 #ffc0cb}
 dict set parts control {7 #7090ff}
+dict set parts spares {15 #ffffff}
 
 # NAMED CELLS
 # The netlist is flat, but registers keep their hierarchical path. The
 # registers at the top (reset distribution) count as control.
 set cells {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} {
+    if {[[$inst getMaster] getType] ne "CORE" && ![string match spare_* [$inst getName]]} {
         continue
     }
     set path [string map {\\ {}} [$inst getName]]
     set part ""
-    if {[regexp {^g_port\[(\d+)\]\.} $path -> port]} {
+    if {[string match spare_* $path]} {
+        set part spares
+    } elseif {[regexp {^g_port\[(\d+)\]\.} $path -> port]} {
         set part [lindex $north_ports $port]
     } elseif {[regexp {^u_(allocator|crossbar)\.} $path -> name]} {
         set part $name
@@ -153,8 +156,8 @@ foreach inst [$block getInsts] {
 add_label -position [list -2 [expr {($row_bottom + $row_top) / 2}]] -anchor "right center" -color $grey \
     -size $text_size "macro row"
 
-set y [expr {$row_bottom / 2 + 7}]
-foreach part {allocator crossbar control} {
+set y [expr {$row_bottom / 2 + 10}]
+foreach part {allocator crossbar control spares} {
     add_label -position [list -2 $y] -anchor "right center" -color [lindex [dict get $parts $part] 1] \
         -size $text_size $part
     set y [expr {$y - 7}]
@@ -162,6 +165,27 @@ foreach part {allocator crossbar control} {
 
 add_label -position [list [expr {$die_width / 2}] -6] -anchor "top center" -color $grey -size $text_size \
     "south pins: AXI4-Lite, clocks, resets, test"
+
+# SPARE CLUSTERS
+# A cluster is a few um across, too small to show by its cells alone, so a
+# ring marks the centre of each.
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(.+)_[a-z0-9]+$} [$inst getName] -> cluster]} continue
+    set box [$inst getBBox]
+    dict lappend spare_points $cluster [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set spare_colour [lindex [dict get $parts spares] 1]
+dict for {cluster points} $spare_points {
+    set sx 0.0
+    set sy 0.0
+    foreach {x y} $points {
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set n [expr {[llength $points] / 2}]
+    add_label -position [list [expr {$sx / $n}] [expr {$sy / $n}]] -anchor "center" -color $spare_colour -size 7 "o"
+}
+puts "picture: [dict size $spare_points] spare clusters marked"
 
 # DISPLAY
 # Of the metal only the pins and their markers stay, in grey, so that they
