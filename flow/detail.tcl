@@ -127,15 +127,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
-# SPARE CELLS
-# Placed after repair, so that no repair of this stage sees them, and
-# legalized with the rest.
-source flow/spares.tcl
-place_spares
-
 # LEGAL PLACEMENT
 detailed_placement
-lock_spares
 check_placement -verbose
 
 estimate_parasitics -placement

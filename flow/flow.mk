@@ -31,12 +31,12 @@ flow_inputs_2_pins      := flow/pfu.pins
 flow_inputs_5_grid      := flow/channel_straps.tcl
 flow_inputs_6_scan      := flow/scan_common.tcl
 flow_inputs_7_place     := $(FLOW_CONSTRAINTS) flow/scan_stitch.tcl flow/scan_common.tcl
-flow_inputs_8_detail    := $(FLOW_CONSTRAINTS) flow/spares.tcl flow/spares.plan
+flow_inputs_8_detail    := $(FLOW_CONSTRAINTS)
 flow_inputs_9_cts       := $(FLOW_CONSTRAINTS) flow/scan_common.tcl flow/scan_order.tcl
 flow_inputs_10_groute   := $(FLOW_CONSTRAINTS)
 flow_inputs_11_route    := $(FLOW_CONSTRAINTS)
 flow_inputs_12_eco      := $(FLOW_CONSTRAINTS)
-flow_inputs_13_final    := $(FLOW_CONSTRAINTS)
+flow_inputs_13_final    := $(FLOW_CONSTRAINTS) flow/spares.tcl flow/spares.plan
 
 flow_last :=
 $(foreach stage,$(FLOW_STAGES),$(eval flow_before_$(stage) := $(flow_last))$(eval flow_last := $(stage)))
@@ -251,9 +251,10 @@ flow-slack: $(FLOW_RESULTS)/13_final.odb
 	    echo "slack: the negative case passed"; exit 1; else echo "slack: the negative case fails as it must"; fi
 
 # SPARE CELLS
-# The spares at the final DEF against flow/spares.plan and against the DEF of
-# the stage that placed them. The bad copy has one spare removed, one moved,
-# one taken into use and one input left on no net, and must fail on all four.
+# The spares at the final DEF against flow/spares.plan and against the places
+# and pins that the final stage wrote when it placed them. The bad copy has
+# one spare removed, one moved, one taken into use and one input left on no
+# net, and must fail on all four.
 SPARES_CHECK = python3 scripts/spares_check.py flow/spares.plan
 SPARES_BAD = -e '/^    - spare_n1_06_xor2 /d' \
              -e 's/^\(    - spare_s2_12_flop SDFHx1_ASAP7_75t_L + FIXED ( \)[0-9]*/\1108/' \
@@ -261,9 +262,9 @@ SPARES_BAD = -e '/^    - spare_n1_06_xor2 /d' \
              -e 's/( spare_csr_1_buf2 A ) //'
 .PHONY: flow-spares
 flow-spares: $(FLOW_RESULTS)/13_final.odb
-	$(SPARES_CHECK) $(FLOW_RESULTS)/pfu_final.def $(FLOW_RESULTS)/8_detail.def --table $(FLOW_RESULTS)/spares_counts.txt
+	$(SPARES_CHECK) $(FLOW_RESULTS)/pfu_final.def $(FLOW_RESULTS)/spares_placed.txt --table $(FLOW_RESULTS)/spares_counts.txt
 	@sed $(SPARES_BAD) $(FLOW_RESULTS)/pfu_final.def > $(FLOW_RESULTS)/spares_bad.def
-	@if $(SPARES_CHECK) $(FLOW_RESULTS)/spares_bad.def $(FLOW_RESULTS)/8_detail.def > $(FLOW_RESULTS)/spares_bad.log; then \
+	@if $(SPARES_CHECK) $(FLOW_RESULTS)/spares_bad.def $(FLOW_RESULTS)/spares_placed.txt > $(FLOW_RESULTS)/spares_bad.log; then \
 	    echo "spares: the bad copy passed"; exit 1; fi; \
 	faults=$$(grep -c "^SPARES FAIL" $(FLOW_RESULTS)/spares_bad.log); \
 	if [ "$$faults" -ne 4 ]; then echo "spares: the bad copy gave $$faults faults, not 4"; cat $(FLOW_RESULTS)/spares_bad.log; exit 1; fi; \
@@ -289,6 +290,7 @@ flow-eco: $(ECO_RESULTS)/pfu.gds
 $(ECO_RESULTS)/14_patch.odb: $(FLOW_RESULTS)/13_final.odb $(FLOW_RESULTS)/pfu_final.def $(ECO_PATCH) flow/eco_patch.tcl $(FLOW_COMMON)
 	@rm -rf $(ECO_RESULTS); mkdir -p $(ECO_RESULTS)
 	@cp $(FLOW_RESULTS)/pfu_final.def $(ECO_RESULTS)/base_final.def
+	@cp $(FLOW_RESULTS)/spares_placed.txt $(ECO_RESULTS)/base_spares_placed.txt
 	@echo "flow: eco $(ECO)"; start=$$(date +%s); \
 	FLOW_RESULTS=$(ECO_RESULTS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	    FLOW_THREADS=$(FLOW_THREADS) ECO_BASE=$(FLOW_RESULTS)/13_final.odb ECO_PATCH=$(ECO_PATCH) \
@@ -304,7 +306,7 @@ $(ECO_RESULTS)/pfu.gds: $(ECO_RESULTS)/pfu_final.def flow/gds.py
 	$(call flow_gds,$<,$@,$(ECO_RESULTS))
 
 flow-eco-check: $(ECO_RESULTS)/pfu.gds
-	$(SPARES_CHECK) $(ECO_RESULTS)/pfu_final.def $(FLOW_RESULTS)/8_detail.def \
+	$(SPARES_CHECK) $(ECO_RESULTS)/pfu_final.def $(ECO_RESULTS)/base_spares_placed.txt \
 	    --in-use $$(grep -o '\bspare_[A-Za-z0-9_]*' $(ECO_PATCH) | grep -v '_\(hi\|lo\)$$' | sort -u) \
 	    --table $(ECO_RESULTS)/spares_counts.txt
 	python3 scripts/def_layer_diff.py $(ECO_RESULTS)/base_final.def $(ECO_RESULTS)/pfu_final.def --table $(ECO_RESULTS)/layers.txt

@@ -112,9 +112,7 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # The plan is flow/spares.plan; these settings say where its clusters go.
 set spare_plan flow/spares.plan
 set spare_band_clearance 2.16            ;# um kept between the grid's rows and the macro row's edges
-set spare_reach 3.24                     ;# um a cluster may move from its grid point to emptier space
-set spare_bin 0.54                       ;# um, the side of the bins that measure emptiness
-set spare_row_width 2.2                  ;# um, a cluster's cells stand in rows of this width at most
+set spare_reach 1.08                     ;# um of rows above and below a cluster's point searched first for free sites
 
 # CLOCK TREE
 set branch_depth 1.08                    ;# slice gates below the macro row's keep-out

@@ -1,11 +1,11 @@
 # SPARE CELLS
-# Sourced by the placement stage (flow/detail.tcl). place_spares builds the
-# clusters of flow/spares.plan after repair and before legal placement, and
-# lock_spares fixes them once legalized, so that no later stage moves,
-# resizes or removes them: the flow's placer leaves LOCKED cells where they
-# are, and its repairs leave dont_touch cells and nets alone. The flops are
-# not marked dont_touch, since such a flop stops the clock tree builder; with
-# their clock held low they lie on no timing path that repair could see.
+# Sourced by the final stage (flow/final.tcl). place_spares builds the
+# clusters of flow/spares.plan in the free sites of the routed layout, before
+# fill, so that no cell of the design moves for them, and lock_spares fixes
+# them. The gates, ties and tie nets are also dont_touch, so that a later
+# repair (a metal-only ECO's, say) leaves them alone. The flops are not,
+# since a dont_touch flop stops the clock tree builder; with their clock held
+# low they lie on no timing path that repair could see.
 
 proc read_spare_plan {file} {
     set ::spare_cells {}
@@ -33,76 +33,6 @@ proc spare_master {name} {
     set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} { fail "spares: no master $name" }
     return $master
-}
-
-# Cell area by bin of spare_bin um over the core; macros and hard blockages
-# count as full.
-proc spare_occupancy {block} {
-    set units [$block getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set bin [expr {round($::spare_bin * $units)}]
-    set ::spare_bins_x [expr {[$core dx] / $bin + 1}]
-    set ::spare_bins_y [expr {[$core dy] / $bin + 1}]
-    array unset ::spare_area
-    set full [expr {100.0 * $::spare_bin * $::spare_bin}]
-    set boxes {}
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        if {[[$inst getMaster] isBlock]} {
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            continue
-        }
-        set bx [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $bin}]
-        set by [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $bin}]
-        set area [expr {double([$box dx]) * [$box dy] / $units / $units}]
-        set key $bx,$by
-        if {[info exists ::spare_area($key)]} { set ::spare_area($key) [expr {$::spare_area($key) + $area}] } else { set ::spare_area($key) $area }
-    }
-    foreach blockage [$block getBlockages] {
-        if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
-        set box [$blockage getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        for {set bx [expr {max(0, ($x0 - [$core xMin]) / $bin)}]} {$bx <= min($::spare_bins_x - 1, ($x1 - 1 - [$core xMin]) / $bin)} {incr bx} {
-            for {set by [expr {max(0, ($y0 - [$core yMin]) / $bin)}]} {$by <= min($::spare_bins_y - 1, ($y1 - 1 - [$core yMin]) / $bin)} {incr by} {
-                set ::spare_area($bx,$by) $full
-            }
-        }
-    }
-}
-
-# The emptiest window of the cluster's size within spare_reach of a point
-# (um), inside the band; nearer wins a tie. Returns the window's lower left.
-proc spare_spot {cx cy y_low y_high width height} {
-    set bins_w [expr {int(ceil($width / $::spare_bin))}]
-    set bins_h [expr {int(ceil($height / $::spare_bin))}]
-    set steps [expr {int(round($::spare_reach / $::spare_bin))}]
-    set best ""
-    set best_cost 1e30
-    for {set i -$steps} {$i <= $steps} {incr i} {
-        for {set j -$steps} {$j <= $steps} {incr j} {
-            set x0 [expr {$cx - $width / 2.0 + $i * $::spare_bin}]
-            set y0 [expr {$cy - $height / 2.0 + $j * $::spare_bin}]
-            if {$y0 < $y_low || $y0 + $height > $y_high} continue
-            set bx0 [expr {int(floor($x0 / $::spare_bin))}]
-            set by0 [expr {int(floor($y0 / $::spare_bin))}]
-            if {$bx0 < 0 || $bx0 + $bins_w > $::spare_bins_x} continue
-            set cost [expr {0.001 * hypot($i, $j)}]
-            for {set bx $bx0} {$bx < $bx0 + $bins_w} {incr bx} {
-                for {set by $by0} {$by < $by0 + $bins_h} {incr by} {
-                    if {[info exists ::spare_area($bx,$by)]} { set cost [expr {$cost + $::spare_area($bx,$by)}] }
-                }
-            }
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best [list $x0 $y0]
-            }
-        }
-    }
-    if {$best eq ""} { fail "spares: no spot near ([format %.1f $cx], [format %.1f $cy])" }
-    return $best
 }
 
 proc spare_centre {insts} {
@@ -169,47 +99,112 @@ proc place_spares {} {
         }
     }
 
-    # Cluster cells in rows of at most spare_row_width.
+    # Free site runs of every row, from the legal placement: cells, macros and
+    # hard blockages take sites; a row's runs are kept as sorted pairs.
+    set units [$block getDbUnitsPerMicron]
+    set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+    set core_ylo [$core yMin]
+    set rows [llength [$block getRows]]
+    foreach row [$block getRows] {
+        set index [expr {([[$row getBBox] yMin] - $core_ylo) / $row_dbu}]
+        set row_x($index) [list [[$row getBBox] xMin] [[$row getBBox] xMax]]
+        set taken($index) {}
+    }
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        for {set r [expr {max(0, ($y0 - $core_ylo) / $row_dbu)}]} {$r < $rows && $core_ylo + $r * $row_dbu < $y1} {incr r} {
+            if {[info exists taken($r)]} { lappend taken($r) [list $x0 $x1] }
+        }
+    }
+    foreach r [array names taken] {
+        lassign $row_x($r) start end
+        set free {}
+        foreach span [lsort -integer -index 0 $taken($r)] {
+            lassign $span x0 x1
+            if {$x0 > $start} { lappend free [list $start $x0] }
+            set start [expr {max($start, $x1)}]
+        }
+        if {$end > $start} { lappend free [list $start $end] }
+        set gaps($r) $free
+    }
+
+    # Each cluster's cells, widest first, go to the free sites nearest its
+    # point (by the distance from the point to the cell's centre), rows
+    # within spare_reach above and below first considered.
     set members {}
     foreach cell $::spare_cells {
         lassign $cell kind master tie
         lappend members [list $kind [spare_master $master] $tie]
     }
     dict for {level master} $::spare_ties { lappend members [list tie$level [spare_master $master] ""] }
-    set layout {}
-    set x 0.0
-    set row 0
-    set width 0.0
-    foreach member $members {
-        set w [microns [[lindex $member 1] getWidth]]
-        if {$x > 0 && $x + $w > $::spare_row_width} {
-            set x 0.0
-            incr row
-        }
-        lappend layout [list {*}$member $x $row]
-        set x [expr {$x + $w}]
-        set width [expr {max($width, $x)}]
-    }
-    set height [expr {($row + 1) * $row_height}]
+    set members [lsort -decreasing -integer -command {apply {{a b} {
+        expr {[[lindex $a 1] getWidth] - [[lindex $b 1] getWidth]}
+    }}} $members]
 
-    spare_occupancy $block
     set ::spare_clusters {}
     set ::spare_instances {}
+    set reach_rows [expr {int(ceil($::spare_reach * $units / $row_dbu))}]
     foreach cluster $clusters {
         lassign $cluster name cx cy band
         lassign [dict get $bands $band] y_low y_high
-        set cy [expr {min(max($cy, $y_low + $height / 2), $y_high - $height / 2)}]
-        lassign [spare_spot [expr {$cx - $core_x}] [expr {$cy - $core_y}] [expr {$y_low - $core_y}] [expr {$y_high - $core_y}] $width $height] x0 y0
-        set rows0 [expr {int(round($y0 / $row_height))}]
-        set x0 [expr {$core_x + round($x0 / $site_width) * $site_width}]
+        set cy [expr {min(max($cy, $y_low), $y_high)}]
+        set px [expr {round($cx * $units)}]
+        set py [expr {round($cy * $units)}]
+        set centre_row [expr {($py - $core_ylo) / $row_dbu}]
         set hi [odb::dbNet_create $block spare_${name}_hi]
         set lo [odb::dbNet_create $block spare_${name}_lo]
-        foreach item $layout {
-            lassign $item kind master tie dx r
+        foreach member $members {
+            lassign $member kind master tie
+            set width [$master getWidth]
+            set best ""
+            set best_cost 1e30
+            for {set spread $reach_rows} {$best eq ""} {incr spread $reach_rows} {
+                if {$spread > 20 * $reach_rows} { fail "spares: no free sites for $name near ([format %.1f $cx], [format %.1f $cy])" }
+                for {set r [expr {$centre_row - $spread}]} {$r <= $centre_row + $spread} {incr r} {
+                    if {![info exists gaps($r)]} continue
+                    set ry [expr {$core_ylo + $r * $row_dbu}]
+                    if {$ry < round($y_low * $units) || $ry + $row_dbu > round($y_high * $units)} continue
+                    set index 0
+                    foreach gap $gaps($r) {
+                        lassign $gap g0 g1
+                        if {$g1 - $g0 >= $width} {
+                            # The site in the gap nearest the point.
+                            set x [expr {$px - $width / 2}]
+                            set x [expr {max($g0, min($x, $g1 - $width))}]
+                            set x [expr {[lindex $row_x($r) 0] + (($x - [lindex $row_x($r) 0]) / $site_dbu) * $site_dbu}]
+                            if {$x < $g0} { incr x $site_dbu }
+                            if {$x + $width <= $g1} {
+                                set cost [expr {abs($x + $width / 2 - $px) + abs($ry + $row_dbu / 2 - $py)}]
+                                if {$cost < $best_cost} {
+                                    set best_cost $cost
+                                    set best [list $r $index $x]
+                                }
+                            }
+                        }
+                        incr index
+                    }
+                }
+            }
+            lassign $best r index x
+            lassign [lindex $gaps($r) $index] g0 g1
+            set pieces {}
+            if {$x > $g0} { lappend pieces [list $g0 $x] }
+            if {$g1 > $x + $width} { lappend pieces [list [expr {$x + $width}] $g1] }
+            set gaps($r) [lreplace $gaps($r) $index $index {*}$pieces]
             set inst [odb::dbInst_create $block $master spare_${name}_$kind]
-            set row_index [expr {$rows0 + $r}]
-            $inst setOrient [expr {$row_index % 2 ? "MX" : "R0"}]
-            $inst setLocation [expr {round(($x0 + $dx) * $units)}] [expr {round(($core_y + $row_index * $row_height) * $units)}]
+            $inst setOrient [expr {$r % 2 ? "MX" : "R0"}]
+            $inst setLocation $x [expr {$core_ylo + $r * $row_dbu}]
             $inst setPlacementStatus PLACED
             if {$kind in {tiehi tielo}} {
                 foreach iterm [$inst getITerms] {
@@ -224,10 +219,10 @@ proc place_spares {} {
             lappend ::spare_instances $inst
         }
         foreach net [list $hi $lo] { $net setDoNotTouch 1 }
-        lappend ::spare_clusters [list $name [expr {$x0 + $width / 2}] [expr {$core_y + $y0 + $height / 2}]]
+        lappend ::spare_clusters [list $name $cx $cy]
     }
-    puts [format "spares: %d clusters of %d cells, %d cells, %.1f um2" [llength $::spare_clusters] [llength $layout] \
-        [llength $::spare_instances] [expr {[llength $::spare_clusters] * $width * $height}]]
+    puts [format "spares: %d clusters of %d cells, %d cells, in free sites of the routed layout" \
+        [llength $::spare_clusters] [llength $members] [llength $::spare_instances]]
 }
 
 # Legal places are kept from here on; reports how far legalization moved
@@ -248,5 +243,18 @@ proc lock_spares {} {
         puts $report [format "%s %.2f %.2f %d" $name $cx $cy [llength $insts]]
     }
     close $report
-    puts [format "spares: %d cells locked, cluster centres within %.2f um of their spots" [llength $::spare_instances] $worst]
+    # Each spare's place and pins, which the spare check holds the final
+    # DEF and any patched layout to.
+    set report [open $::results/spares_placed.txt w]
+    puts $report "# Spares as placed: name, master, x and y (database units), orientation, pin=net"
+    foreach inst $::spare_instances {
+        lassign [$inst getLocation] x y
+        set pins [lmap iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            string cat [[$iterm getMTerm] getName] = [[$iterm getNet] getName]
+        }]
+        puts $report [join [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] {*}$pins] " "]
+    }
+    close $report
+    puts [format "spares: %d cells locked, cluster centres within %.2f um of their points" [llength $::spare_instances] $worst]
 }

@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
 """Spare-cell check: the spares in a DEF against the plan and their placement.
 
-    spares_check.py PLAN FINAL_DEF PLACED_DEF [--in-use NAME ...] [--table FILE]
+    spares_check.py PLAN FINAL_DEF PLACED [--in-use NAME ...] [--table FILE]
 
 Fails unless
   - every spare that PLAN describes stands in FINAL_DEF with its master, and no
     other cell is named spare_*;
-  - each spare is fixed, and at the place and orientation it had in
-    PLACED_DEF, the DEF of the stage that placed them;
+  - each spare is fixed, and at the place and orientation it had in PLACED,
+    the list (name, master, x, y, orientation, pin=net ...) that the stage
+    that placed them wrote;
   - each spare is unused: its inputs are on its cluster's tie nets (spare_C_hi
     and spare_C_lo) and its outputs on no net, and each tie cell drives its own
-    net; no pin that was tied in PLACED_DEF is left on no net. Spares named after --in-use are the ones that a metal-only patch took
+    net; no pin that was tied in PLACED is left on no net. Spares named after --in-use are the ones that a metal-only patch took
     into use: each must be in use, and the rest unused.
 
 Counts by kind and by cluster group go to stdout and, with --table, to FILE.
@@ -109,18 +110,46 @@ def read_def(path, nets_too):
     return components, pins
 
 
+def read_placed(path):
+    """The placement list: name -> (master, 'FIXED', x, y, orient) and
+    (inst, pin) -> net."""
+    components, pins = {}, {}
+    try:
+        handle = open(path)
+    except OSError as error:
+        sys.exit('SPARES FAIL: cannot read %s: %s' % (path, error))
+    with handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith('#') or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) < 5 or not fields[2].lstrip('-').isdigit() or not fields[3].lstrip('-').isdigit():
+                sys.exit('SPARES FAIL: %s line %d cannot be read' % (path, number))
+            name, master, x, y, orient = fields[:5]
+            orient = {'R0': 'N', 'MX': 'FS', 'MY': 'FN', 'R180': 'S'}.get(orient, orient)
+            components[name] = (master, 'FIXED', int(x), int(y), orient)
+            for item in fields[5:]:
+                pin, _, net = item.partition('=')
+                if not net:
+                    sys.exit('SPARES FAIL: %s line %d: cannot read %s' % (path, number, item))
+                pins[(name, pin)] = net
+    if not components:
+        sys.exit('SPARES FAIL: %s lists no spare' % path)
+    return components, pins
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('plan')
     parser.add_argument('final_def')
-    parser.add_argument('placed_def')
+    parser.add_argument('placed')
     parser.add_argument('--in-use', nargs='*', default=[])
     parser.add_argument('--table')
     args = parser.parse_args()
 
     kinds, clusters = read_plan(args.plan)
     final, pins = read_def(args.final_def, True)
-    placed, placed_pins = read_def(args.placed_def, True)
+    placed, placed_pins = read_placed(args.placed)
     faults = []
 
     expected = {}
@@ -141,7 +170,7 @@ def main():
         if status != 'FIXED':
             faults.append('%s is %s, not FIXED' % (name, status))
         if name not in placed:
-            faults.append('%s is not in the placed DEF' % name)
+            faults.append('%s is not in the placement list' % name)
         elif placed[name][2:] != (x, y, orient) or placed[name][0] != have:
             faults.append('%s moved or changed from %s %s to %s %s' % (
                 name, placed[name][0], placed[name][2:], have, (x, y, orient)))

@@ -96,18 +96,22 @@ lappend check "CHECK FAIL: chain $synchronizer ends on the synchronizer stage"
 lappend check "CHECK FAIL: \[0-9\]+ scan flops or latches are in no chain"
 puts "fault: chain $synchronizer ends on [$last getName]"
 
-# A spare flop's scan enable is taken off its tie net onto scan_en.
+# A spare flop's scan enable is taken off its tie net onto scan_en. The
+# spares come in at the final stage, so a placed design has none.
 set spare ""
 foreach inst [$block getInsts] {
     if {[string match spare_*_flop [$inst getName]]} { set spare $inst; break }
 }
-if {$spare eq ""} { fail "no spare flop in the design" }
-set enable [[$block findBTerm $scan_enable] getNet]
-[[$spare findITerm SE] getNet] setDoNotTouch 0
-disconnect_pin $spare SE
-[$spare findITerm SE] connect $enable
-lappend check "CHECK FAIL: spare flop [$spare getName] has SE off its tie-low net"
-puts "fault: [$spare getName] takes its scan enable from $scan_enable"
+if {$spare ne ""} {
+    set enable [[$block findBTerm $scan_enable] getNet]
+    [[$spare findITerm SE] getNet] setDoNotTouch 0
+    disconnect_pin $spare SE
+    [$spare findITerm SE] connect $enable
+    lappend check "CHECK FAIL: spare flop [$spare getName] has SE off its tie-low net"
+    puts "fault: [$spare getName] takes its scan enable from $scan_enable"
+} else {
+    puts "fault: no spare flop in this stage, so none is faulted"
+}
 lappend check "CHECK FAILED"
 
 write_def $out/chain_faults.def
