@@ -442,3 +442,33 @@ model``.
      - Fixed in route-9. Each macro's clock buffer is fed two tree levels
        above its nearest register's leaf, about one buffer stage earlier.
      - runs layout-mc and route-9, sign-off ``slack`` (run signoff-9)
+   * - 36
+     - Route-9 carries no spare cells, so a functional fix after tape-out
+       would need every mask again.
+     - minor
+     - Fixed in route-10 (release 1.3): 1,410 spare cells in 94 clusters,
+       planned in the specification (Spare cells), placed last in free sites
+       and held to the plan at the final DEF.
+     - ``make flow-spares``; sign-off ``structure``, ``equiv``, ``lvs``,
+       ``electrical`` and ``gatesim`` with the spares in (run signoff-10)
+   * - 37
+     - The flow has no way to make a change in metal alone: a patch would
+       run through the placement stage and move or resize cells of the base.
+     - minor
+     - Fixed: the metal-only ECO stage (``make flow-eco``) applies a patch of
+       nets and pins to the final database, routes only the touched nets and
+       fails if any cell of the base changes. Rehearsed on route-10.
+     - run eco-rehearsal: sign-off ``frozen`` with ``base_layers``,
+       ``equiv``, ``lvs``, ``drc``, ``routing`` and ``slack``
+   * - 38
+     - Spares placed in the placement stage and legalized with the design
+       push their neighbours aside, and the clock tree, repairs and routes
+       that follow all change: on route-10a full-load power rose by 1.03 mW
+       over route-9, in the clock, hold and repair classes, with no switching
+       in the spares.
+     - minor
+     - Fixed in route-10: the spares go into free sites of the routed layout
+       before fill, and only their tie nets are routed, so every cell of the
+       design keeps route-9's master and place.
+     - runs route-10a and route-10 (``make power-ratios``), run record Spare
+       cells in the base

@@ -315,6 +315,45 @@ the chip's included, is the simulation netlist of the views, ``pfu.v``,
 written from the same final layout: it has no taps, fill or decap, which have
 no simulation models, and no supply ports.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 1.3 the block carries 1,410 spare cells in 94 clusters, so that
+a functional fix found after tape-out costs metal and via masks only. The
+plan is in Cantan-PFU design specification (Spare cells); in short:
+
+* each cluster holds one ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AND2x2``,
+  ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``XNOR2x1``, ``AO22x1``
+  (a 2:1 mux with the inverter), ``BUFx2``, ``BUFx4f`` and ``SDFHx1``, all
+  LVT, and a ``TIEHIx1`` and a ``TIELOx1`` that hold every spare input; the
+  outputs are open;
+* 78 clusters stand on a grid of 3 rows by 13 columns over each standard-cell
+  band, so that no point of a band is more than 15 um from one; 16 more sit
+  at each slice's egress link credit counters (two each), along the allocator
+  (three), in the csr (two) and in the AXI slave (one);
+* a cell is named ``spare_C_K``: cluster ``C`` (``s0_00`` to ``s2_12`` south,
+  ``n0_00`` to ``n2_12`` north, ``credit0_1`` to ``credit4_2``,
+  ``allocator_1`` to ``_3``, ``csr_1``, ``csr_2``, ``axi_1``) and kind ``K``
+  (``nand2``, ``nor2``, ``inv``, ``and2``, ``or2``, ``aoi21``, ``oai21``,
+  ``xor2``, ``xnor2``, ``ao22``, ``buf2``, ``buf4``, ``flop``, ``tiehi``,
+  ``tielo``); the tie nets are ``spare_C_hi`` and ``spare_C_lo``. The
+  floorplan picture marks each cluster with a ring;
+* the spares are ``FIXED`` in the DEF. They appear in every view as cells
+  (the simulation and LVS netlists, the SPEF, the GDS); they are on no timed
+  path, and the spare flops have their clock, data, scan input and scan
+  enable tied low and are on no scan chain.
+
+A fix is a patch of new nets and moved pins, applied to the block's final
+database by the flow's metal-only ECO stage (Cantan-PFU layout notes,
+Metal-only ECO), which routes only the nets that it touches and fails if any
+cell of the base moves. A fix that uses a spare flop also connects its clock
+to a leaf net of the clock tree near it (the leaf of the logic it joins, so
+that it is gated alike), and its scan input, output and enable into a chain
+next to it, or leaves it out of scan and says so. Every view is then written
+again from the patched database, and the chip takes new metal and via layers
+of the block's GDS. The stage was rehearsed on release 1.3's base with a
+change that keeps the logic (run record "Metal-only ECO rehearsal").
+
 Open misses
 -----------
 

@@ -543,6 +543,37 @@ The figures are shares of the layer's tracks over the whole core height,
 supply straps and macro blockages included. The middle cuts carry the most,
 about 1,800 nets on M4 and M6 together.
 
+Spare cells
+-----------
+
+The final stage builds the spare clusters that the design specification
+plans (Spare cells) from ``flow/spares.plan`` (``flow/spares.tcl``), on the
+routed layout before fill. It maps the free runs of sites in every row, after
+cells, macros and hard blockages, and gives each cell of a cluster, the
+widest first, the run nearest the cluster's point, its inputs on the
+cluster's two tie nets. No cell of the design moves. An incremental global
+route and a detailed route then route the 188 tie nets with the design's
+wires in place, and the stage fails on any violation that the router or the
+antenna check leaves. The spares are then fixed (``LOCKED``, which the DEF
+writes as ``FIXED``), and the fill goes round them. The gates, ties and tie
+nets are ``dont_touch`` for any later repair; the flops are not, since the
+clock tree builder stops on a ``dont_touch`` flop.
+
+The stage writes ``spares.txt`` (each cluster's centre) and
+``spares_placed.txt`` (each spare's master, place, orientation and pins).
+``make flow-spares`` holds the final DEF to the plan and to that list: the
+count and master of each kind in each cluster, fixed, not moved, unused, no
+input open. A copy of the final DEF with one spare removed, one moved, one
+taken into use and one input open must fail on all four.
+
+The clusters were first placed in the placement stage, before legalization
+(run route-10a). They pushed their neighbours aside, the clock tree and the
+repairs came out different, and full-load power rose by 1.03 mW over route-9
+(67.92 mW), in the clock, logic, hold and repair classes and none in the
+spares. Put into the free sites of the legal placement instead (trial
+layout-w1), they still changed the tree and repair that followed. Put in
+last, they leave the design as the stages before closed it.
+
 Timing in all modes
 -------------------
 
@@ -717,6 +748,48 @@ delay would otherwise go into every arc of the clock port. ``make flow-gds``
 writes the GDS alone (``build/flow/pfu.gds``), and ``make flow-picture`` the
 placed and routed pictures from the DEF.
 
+Metal-only ECO
+--------------
+
+A functional fix after the base is frozen is made in metal alone, on the
+spares: ``make flow-eco ECO=NAME`` applies the patch ``flow/eco/NAME.patch`` to
+the base's final database (``flow/eco_patch.tcl``) and writes
+``build/flow/eco/NAME/``. A patch is a text file, one change a line:
+
+=============================== ==================================================
+Line                            Change
+=============================== ==================================================
+``net NAME``                    a new net
+``connect INST PIN NET``        the pin goes onto ``NET``, off the net it was on
+``disconnect INST PIN``         the pin goes off its net
+=============================== ==================================================
+
+The stage reads every line before it changes anything, and refuses a patch
+that names a missing cell, pin or net. It starts an incremental global route,
+makes the changes (clearing ``dont_touch`` on a spare or a tie net only while
+its pin moves), removes the wires of every net whose pins changed, ends the
+global route and routes those nets in detail. The router may move wires of
+neighbouring nets to make room. The stage then fails unless every cell of the
+base, fill included, has its master, place, orientation and status, and
+unless the router and the antenna check leave no violation. It writes
+``14_patch.odb``, ``pfu_final.def``, ``pfu.spef`` and the timing reports as
+the final stage does, and ``make flow-eco`` streams the GDS.
+
+``make flow-eco-check`` holds the result to the spare plan (the spares that
+the patch names must be in use, every other one as placed) and lists, layer
+by layer, the wires and vias that differ from the base's final DEF
+(``scripts/def_layer_diff.py``, which fails if any cell differs). It also
+sees both parts fail: the comparison against the layout before fill, and the
+stage on ``tests/cases/eco_bad.patch``, which names a missing cell.
+``make flow-eco-signoff`` runs sign-off on the patched layout with a scratch
+configuration written beside it: ``signoff/pfu.toml`` with the patched DEF
+and GDS, and ``[frozen]`` against a copy of the base's final DEF, keeping
+``base_layers``, ``pins``, ``pin_order`` and ``outline``. The base's final
+DEF stands in for its database, since sign-off reads DEF.
+
+Run record "Metal-only ECO rehearsal" holds the rehearsal on release 1.3's
+base: one net through a spare buffer and one through two spare inverters.
+
 Flow stages
 -----------
 
@@ -737,8 +810,8 @@ Stage     Script                          Result                                
 10        ``groute.tcl``                  global route, repair, congestion       82 s
 11        ``route.tcl``                   detailed route, antennas               19 s
 12        ``eco.tcl``                     extraction, ECO round where needed     13 s
-13        ``final.tcl``                   fill, ``pfu_final.def``, SPEF, final   16 s
-                                          timing
+13        ``final.tcl``                   spare cells and their tie nets, fill,  16 s
+                                          ``pfu_final.def``, SPEF, final timing
 ========= =============================== ====================================== ======
 
 The times are wall times of route-9 on 4 threads (8 for stages 11 and 12),

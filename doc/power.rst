@@ -34,6 +34,8 @@ synthesis                       17,163 of 17,654  6,809 of 56,674   95% / 28%
                                 (97.2%)           (12.0%)
 routed layout, route-9          17,164 of 17,655  18,135 of 73,683  95% / 28%
                                 (97.22%)          (24.61%)
+routed layout, route-10         17,164 of 17,749  18,135 of 75,093  95% / 28%
+(spares counted)                (96.70%)          (24.15%)
 =============================== ================= ================= ==============
 
 The synthesis figures are those that synthesis prints for the netlist of
@@ -92,6 +94,21 @@ The idle window is the stretch after bring-up in which only single link
 credits arrive at the gated egresses, one every 30 to 70 cycles. The partial
 window starts 300 cycles after ``l0`` and ``fab`` begin to send to each other
 at line rate. Both are steady for their whole length.
+
+Results on the routed layout of run route-10, release 1.3 (``pfu_final.def``
+and its SPEF, run power-10 in the working tree at commit e765621, and the own
+checks of the whole sign-off run signoff-10 on the same DEF):
+
+============ ================= ========== ====================
+Run          Standard cells    Ratio      Limit
+============ ================= ========== ====================
+workload     66.90 mW          reference
+idle         4.86 mW           7.27%      at most 15%
+partial      31.85 mW          47.60%     at most 35%
+============ ================= ========== ====================
+
+Route-10 is route-9 with the spare cells (Spare cells in release 1.3, below),
+and its figures are route-9's within 0.01 mW.
 
 Results on the routed layout of run route-9 (``pfu_final.def`` and its SPEF,
 from the own checks of the whole sign-off run signoff-9, release 1.2, and the
@@ -316,6 +333,44 @@ The SRAMs' typical Liberty gives 185 mW for the 25 macros in ``workload`` on
 the routed layout (run power-3), against the requirements' estimate of 24 mW
 at an access every cycle. Neither enters the ratios. The IR analysis uses the
 estimate.
+
+Spare cells in release 1.3
+--------------------------
+
+Release 1.3 aims to hold full-load standard-cell power at release 1.2's
+66.89 mW plus 0.5 mW for the spare cells, 67.4 mW at most, measured as
+release 1.2's was. Route-10 reads 66.90 mW (run power-10), within it. The
+spares' inputs are all tied, so they do not switch, and their cost is their
+leakage and that of their ties. By class, in mW (``make power-breakdown``,
+route-9 in run power-c3, route-10a in run power-10a, route-10 in run
+power-10):
+
+=========== ========= ========= ========= ========= =========
+Class       Workload  Workload  Workload  Partial   Partial
+            route-9   route-10a route-10  route-9   route-10
+=========== ========= ========= ========= ========= =========
+clock       17.97     18.44     17.97     9.04      9.04
+registers   23.82     23.72     23.82     10.47     10.47
+logic       16.07     15.92     16.08     7.92      7.92
+hold        1.50      1.82      1.50      0.59      0.59
+repair      3.96      4.45      3.96      2.25      2.25
+ports       3.19      3.17      3.19      1.16      1.16
+leakage     0.38      0.39      0.38      0.41      0.42
+total       66.89     67.92     66.90     31.84     31.85
+=========== ========= ========= ========= ========= =========
+
+Route-10a placed the spares before legalization, which moved their
+neighbours; the tree and the repairs that followed cost 1.03 mW, which
+missed the bound. Route-10 puts them into free sites of the routed layout,
+and every other cell keeps route-9's master and place (run record Spare
+cells in the base). Hold cells are route-9's 4,141 (1,455 at scan inputs,
+1,885 at register data, 762 at macro pins).
+
+The 94 spare flops have their clock tied low, so the gating walk reaches
+none of them, and ``make gating-share`` counts them as ungated registers:
+17,164 of 17,749 registers are gated, 96.70%, against 95% at least. Without
+them the share is route-9's 97.22% (17,164 of 17,655). Their SLVT share is
+0, being LVT, so SLVT falls to 18,135 of 75,093 cells, 24.15%.
 
 Static IR drop
 --------------

@@ -949,35 +949,40 @@ placed cells (route-9 had 73,683 after routing):
   78 clusters. The grid pitch is 19.7 um across and 11.2 um (south) or
   11.8 um (north) up, and keeps 2.16 um from the macro row's edges, where the
   channel mouths are. With the clusters where route-10 placed them, no point
-  of a band lies more than 14.8 um from a cluster's centre, within the 20 um
+  of a band lies more than 12.8 um from a cluster's centre, within the 20 um
   asked;
 * 16 more where a fix is likeliest: two at each slice's egress link credit
   counters (``credit_q``, 10), three along the allocator, two in the csr and
   one in the AXI slave. Each sits at the centre of the registers or cells of
   its part, split west to east.
 
-Each cluster goes to the emptiest spot of its size within 3.24 um of its
-point, measured from the placement before legalization, so that legalization
-moves few cells. The global route of route-9 overflowed in one spot only,
-at the top of the south band under ``l2``; its guides put the most wires just
-above the macro row in the north band and around the allocator. The grid
-rows lie clear of both edges of the macro row, and the spots take the
-emptiest space. A cluster is three to five rows of 0.27 um by about 2.7 um.
+The spares go in last, into the free sites of the routed layout before fill:
+each cell of a cluster, the widest first, takes the free run of sites
+nearest the cluster's point, so that no cell, tree or wire of the design
+moves for them, and only their tie nets are routed. Placed before
+legalization instead (run route-10a), the same clusters pushed their
+neighbours aside, and the clock tree and repair that followed came out
+different: 1.03 mW more at full load, none of it in the spares, which do not
+switch. The global route of route-9 overflowed in one spot only, at the top
+of the south band under ``l2``, and its guides put the most wires just above
+the macro row in the north band and around the allocator. Placed last, the
+clusters add only their short tie nets to that, and the grid rows keep
+2.16 um from the macro row's edges all the same.
 
 **Names.** ``spare_C_K``, with the cluster ``C`` (``s0_00`` to ``s2_12`` in
 the south, ``n0_00`` to ``n2_12`` in the north, ``credit0_1`` to
 ``credit4_2``, ``allocator_1`` to ``allocator_3``, ``csr_1``, ``csr_2``,
 ``axi_1``) and the kind ``K`` from the table.
 
-**Kept as placed.** The spares are placed after the placement stage's repair
-and legalized with the rest, and are then fixed (LOCKED, written FIXED in the
-DEF). Every later legalization leaves them where they are; the gates and the
-tie nets are dont_touch, so no repair resizes, removes or buffers them. The
-flops are not dont_touch, because the clock tree builder stops on a
-dont_touch flop; with their clock tied low they lie on no timed path, so no
-repair sees them. The spare check reads the final DEF and fails if a spare is
-missing, extra, of another master, not fixed, moved since the placement
-stage, in use, or has an input on no net.
+**Kept as placed.** The spares are fixed once placed (LOCKED, written FIXED
+in the DEF), and fill goes round them. The gates, ties and tie nets are also
+dont_touch, so that a repair in a later ECO resizes, removes or buffers none
+of them. The flops are not dont_touch, because the clock tree builder stops
+on a dont_touch flop; with their clock tied low they lie on no timed path,
+so no repair sees them. The final stage writes each spare's place and pins
+when it places them, and the spare check reads the final DEF and fails if a
+spare is missing, extra, of another master, not fixed, moved since then, in
+use, or has an input on no net.
 
 **Spare flops.** The flops are tied off: clock, data, scan input and scan
 enable all on ``spare_C_lo``, and they are on no scan chain. The choice and

@@ -85,3 +85,11 @@ route-9,8491298,final,14.52,0,4.74,0,0,,delay cells for hold repair; scan order 
 ir-9,cb7a1a1,own IR map,,,,,,,make ir-map on route-9's DEF with the workload activity of power-c3: 14.14 mV (2.02%) VDD at a port buffer in the top row and 12.17 mV (1.74%) VSS at 1.25 times full load
 signoff-9,cb7a1a1,sign-off,19.95,0,5.75,0,0,12357,release 1.2: make signoff SIGNOFF_JOBS=7 on a clean checkout of route-9 (final DEF identical): SIGNOFF OPEN with only ir open (4.38% and 4.14%; tool rows); sign-off command about 7090 s; own checks 9 pass and power-ratios open (66.89 mW full load; idle 7.27%; partial 47.60%); own IR map 2.02% and 1.74%; gated 97.22%; SLVT 24.61%; 254.6 mW (187.2 SRAM Liberty); 73683 placed cells
 release-1.2,cb7a1a1,sign-off --release,19.95,0,5.75,0,0,12357,signoff run --release -j 7 on the same build beside signoff-9: SIGNOFF FAIL (27 passed; failed: ir; the two drop rows); record check agrees with signoff-9's 23 figures
+route-10a,07a3611,final,15.39,0,6.94,,0,,"spares placed in the placement stage after repair and legalized with the design (94 clusters, 1410 cells); the final global route printed 2 tracks over at its last pass, and its final congestion report was not kept; detailed route left no violation"
+power-10a,07a3611,own power scripts,,,,,,,"make power-ratios on route-10a: 67.916 mW full load (bound 67.4 missed); idle 7.13%; partial 47.31%; breakdown: clock +0.47, hold +0.32, repair +0.49 mW over route-9"
+base-try,07a3611,sign-off --only,,,,,0,,"signoff 1.6d -j 4 on route-10a: placement, structure, grid, lvs, crossings, equiv, macros, electrical, slack, routing, gatesim and drc pass; clocks not finished (stopped once route-10a was left)"
+eco-rehearsal-10a,7ae6a74,sign-off --only,17.89,0,5.72,,0,12612,"rehearsal patch on route-10a (one net through a spare BUFx2, one through two spare inverters): stage 16 s; 9 nets changed on M2-M6 and V1-V5; frozen (base_layers, pins, pin_order, outline) and 8 more checks pass"
+layout-w1,07a3611+,final,11.84,0,6.44,2,0,,trial: spares into free sites after the placement stage's legalization; final global route 2 tracks over; power estimate 68.09 mW with route-10a's activity (67.92 for route-10a itself); not taken
+route-10,e765621,final,14.51,0,5.35,0,0,,"spares placed in the final stage into free sites of the routed layout before fill; global route as route-9 (first 3 tracks, final 0); 188 tie nets routed in 3.6 s with no violation; 78837 other cells with route-9's master and place; 75093 cells; clusters within 0.88 um of their points; no band point over 12.8 um from a cluster"
+power-10,e765621,own power scripts,,,,,,,make power-ratios on route-10: 66.899 mW full load (bound 67.4); idle 7.27%; partial 47.60%; by class within 0.01 mW of route-9; 4141 hold cells; gated 96.70% with the spare flops counted ungated (97.22% without); SLVT 24.15%
+eco-rehearsal,e765621,sign-off --only,19.46,0,5.75,,0,12522,"rehearsal patch on route-10 (_016154_ through spare_s1_06_buf2; _029549_ through spare_csr_1_inv and spare_csr_2_inv): stage 16 s and GDS 96 s; 8 nets changed on M2-M6 and V1-V5; frozen 4 of 4 with 0 changes and nets_rerouted 8; structure, placement, lvs, equiv, routing, electrical, slack and drc pass; not released"
