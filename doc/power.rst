@@ -403,7 +403,10 @@ one 2 um bin a pixel, coloured by the worst drop in the bin.
 .. image:: images/pfu_ir_map.png
    :alt: Static IR drop of VDD and VSS at 1.25 times full load
 
-Results on the layout of run route-9 (run ir-9, on the DEF and the
+The map above is route-10's (run ir-10, on the DEF and the ``workload``
+activity of run power-10), which reads 14.15 mV (2.02%) on VDD and 12.17 mV
+(1.74%) on VSS at the same pins as route-9, since the spares draw only their
+leakage. Results on the layout of run route-9 (run ir-9, on the DEF and the
 ``workload`` activity of run power-c3, the same layout as signoff-9's),
 against the earlier grids:
 

@@ -93,3 +93,4 @@ layout-w1,07a3611+,final,11.84,0,6.44,2,0,,trial: spares into free sites after t
 route-10,e765621,final,14.51,0,5.35,0,0,,"spares placed in the final stage into free sites of the routed layout before fill; global route as route-9 (first 3 tracks, final 0); 188 tie nets routed in 3.6 s with no violation; 78837 other cells with route-9's master and place; 75093 cells; clusters within 0.88 um of their points; no band point over 12.8 um from a cluster"
 power-10,e765621,own power scripts,,,,,,,make power-ratios on route-10: 66.899 mW full load (bound 67.4); idle 7.27%; partial 47.60%; by class within 0.01 mW of route-9; 4141 hold cells; gated 96.70% with the spare flops counted ungated (97.22% without); SLVT 24.15%
 eco-rehearsal,e765621,sign-off --only,19.46,0,5.75,,0,12522,"rehearsal patch on route-10 (_016154_ through spare_s1_06_buf2; _029549_ through spare_csr_1_inv and spare_csr_2_inv): stage 16 s and GDS 96 s; 8 nets changed on M2-M6 and V1-V5; frozen 4 of 4 with 0 changes and nets_rerouted 8; structure, placement, lvs, equiv, routing, electrical, slack and drc pass; not released"
+ir-10,e765621,own IR map,,,,,,,"make ir-map on route-10's DEF with the workload activity of power-10: 14.15 mV (2.02%) VDD at a port buffer in the top row and 12.17 mV (1.74%) VSS at 1.25 times full load, as route-9"
