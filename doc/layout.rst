@@ -720,6 +720,11 @@ setup path is again the allocator's grant loop, and the second an output of
 ``fab`` (+14.8 ps). The table read, route-8's worst path, has left the worst
 twenty.
 
+Route-10, the layout of release 1.3, is route-9 with the spare cells, which
+the final stage puts into free sites and whose tie nets it routes: every other
+cell keeps route-9's master and place, and the final report reads +14.5 ps
+setup and +5.4 ps hold. Sign-off's reading is in run record Release 1.3.
+
 Route-8 ended at +7.3 ps and +9.1 ps, with its worst path on ``l2``'s table
 read, and route-7 at +6.9 ps and +6.7 ps on the grant loop. Sign-off read
 route-9 at +19.9 ps setup (slow) and +5.7 ps hold (fast) in all three modes
@@ -814,7 +819,8 @@ Stage     Script                          Result                                
                                           ``pfu_final.def``, SPEF, final timing
 ========= =============================== ====================================== ======
 
-The times are wall times of route-9 on 4 threads (8 for stages 11 and 12),
+The times are wall times of route-9 on 4 threads (8 for stages 11 and 12;
+stage 13 took 18 s on route-10 with the spares),
 as the make file writes them to ``build/flow/times.txt``, with other runs
 beside it. The whole flow from the netlist to the routed layout takes about
 6 minutes, and 10 with other runs beside it. The GDS merge takes another 2.5 and the
@@ -860,7 +866,8 @@ Sign-off's closing notes
 The sign-off command's notes on closing a flow (``signoff help closing``)
 list traps met between a stock flow and sign-off. Those for ASAP7 and for
 every kit that bear on this flow, and where the flow meets them, as read in
-its scripts and settings on commit d26c734:
+its scripts and settings on commit d26c734, and the notes on ECOs and spares
+of signoff 1.6d's corrected text, read against commit e765621:
 
 =============================================== =============================================
 Note                                            In this flow
@@ -890,6 +897,17 @@ SRAMs on a macro tree clocked before the flops  their clock pins are taken off b
 a chain that ends on a synchronizer's first     the stitching skips them; ``make flow-check``
 stage, and chains that change clock             fails on one; one lockup latch (``DLLx1``)
 a bump's width on the thin M9                   feed points across each bump's 16 um pad
+a metal-only ECO: incremental global route,     ``flow/eco_patch.tcl`` does these steps on the
+the spares reconnected, the touched nets'       final database and writes a new database,
+wires destroyed, detailed route                 DEF, SPEF and GDS beside the base
+spares with tied inputs and ``dont_touch``; a   the spares' inputs are on tie cells, gates
+``dont_touch`` flop stops the tree builder      and tie nets are ``dont_touch``, flops are
+                                                not; they are placed after the tree anyway
+``[frozen]``: a removed cell counts against     the rehearsal keeps ``base_layers``, which a
+placement, an added flop against clock_tree     metal-only change must, and needed no
+                                                ``except``
+the router moves neighbours' wires in an ECO    the layer comparison lists every net that
+                                                changed, touched or not
 =============================================== =============================================
 
 The notes on partitions, pad rings, IHP and sky130 do not apply to this flat
