@@ -94,3 +94,4 @@ route-10,e765621,final,14.51,0,5.35,0,0,,"spares placed in the final stage into 
 power-10,e765621,own power scripts,,,,,,,make power-ratios on route-10: 66.899 mW full load (bound 67.4); idle 7.27%; partial 47.60%; by class within 0.01 mW of route-9; 4141 hold cells; gated 96.70% with the spare flops counted ungated (97.22% without); SLVT 24.15%
 eco-rehearsal,e765621,sign-off --only,19.46,0,5.75,,0,12522,"rehearsal patch on route-10 (_016154_ through spare_s1_06_buf2; _029549_ through spare_csr_1_inv and spare_csr_2_inv): stage 16 s and GDS 96 s; 8 nets changed on M2-M6 and V1-V5; frozen 4 of 4 with 0 changes and nets_rerouted 8; structure, placement, lvs, equiv, routing, electrical, slack and drc pass; not released"
 ir-10,e765621,own IR map,,,,,,,"make ir-map on route-10's DEF with the workload activity of power-10: 14.15 mV (2.02%) VDD at a port buffer in the top row and 12.17 mV (1.74%) VSS at 1.25 times full load, as route-9"
+signoff-10,e765621,sign-off,19.46,0,5.75,0,0,12522,"release 1.3: make signoff SIGNOFF_JOBS=7 on a clean checkout of route-10 (final DEF identical): SIGNOFF OPEN with only ir open (4.38% and 4.14%; tool rows); sign-off command about 7340 s, make signoff 143 min; own checks 10 pass (flow-spares among them) and power-ratios open (66.90 mW full load; idle 7.27%; partial 47.60%); own IR map 2.02% and 1.74%; gated 96.70% with the spare flops counted; SLVT 24.15%; 254.6 mW (187.2 SRAM Liberty); 75093 placed cells, 1410 of them spares"
