@@ -10,8 +10,8 @@ reset, power and test the block. What the ports carry and what the registers
 do is specified in Cantan-PFU interface, and we do not repeat it here.
 
 Unless a figure names another run, the figures below come from run
-signoff-9, the whole sign-off run of release 1.2 on the routed layout of run
-route-9, whose own checks include ``make views-check`` on the views that
+signoff-10, the whole sign-off run of release 1.3 on the routed layout of run
+route-10, whose own checks include ``make views-check`` on the views that
 ``make views`` wrote.
 
 Pins
@@ -169,17 +169,17 @@ each group of ports:
 ======================== ================ ================ ================
 Ports, setup / hold      slow             typical          fast
 ======================== ================ ================ ================
-links, inputs            +134.8 / +111.0  +204.4 / +73.1   +241.2 / +52.4
-links, outputs           +126.3 / +128.8  +194.2 / +90.5   +231.3 / +66.6
+links, inputs            +134.9 / +111.0  +204.4 / +73.1   +241.2 / +52.4
+links, outputs           +126.2 / +128.8  +194.1 / +90.5   +231.3 / +66.6
 fabric, inputs           +143.3 / +109.0  +198.4 / +71.2   +225.4 / +53.7
 fabric, outputs          +116.5 / +129.2  +165.7 / +93.4   +194.1 / +71.9
-AXI, inputs              +428.1 / +57.9   +494.2 / +37.5   +530.6 / +23.2
-AXI, outputs             +430.6 / +100.0  +496.3 / +68.9   +532.5 / +49.8
+AXI, inputs              +428.0 / +57.8   +494.2 / +37.5   +530.6 / +23.2
+AXI, outputs             +430.5 / +100.0  +496.2 / +68.9   +532.5 / +49.8
 ======================== ================ ================ ================
 
-Slack is in ps, from the views check of run signoff-9 (the views of
-route-9). Sign-off times the same budgets on the flat layout in every mode and
-corner (run signoff-9). Eleven inputs
+Slack is in ps, from the views check of run signoff-10 (the views of
+route-10). Sign-off times the same budgets on the flat layout in every mode and
+corner (run signoff-10). Eleven inputs
 (``s_axi_wdata[31:21]``) are read by no register and nine outputs
 (``s_axi_bresp[0]``, ``s_axi_rresp[0]``, ``s_axi_rdata[31:25]``) are tied, so
 they have no timing arc.
@@ -224,10 +224,10 @@ Macro                        Count  Each           Total
 ``fakeram7_64x21``           5      0.4 mW         2 mW
 ============================ ====== ============== ============
 
-Standard cells draw 66.9 mW at full load at the typical corner (run signoff-9,
-own power checks; 73.1 mW in release 1.1). Sign-off's own power check counts
-the macros by their Liberty power, 187 mW of 255 mW in all (run
-signoff-9), well above the estimates.
+Standard cells draw 66.9 mW at full load at the typical corner (run signoff-10,
+own power checks; the same in release 1.2, 73.1 mW in release 1.1). Sign-off's
+own power check counts the macros by their Liberty power, 187 mW of 255 mW in
+all (run signoff-10), well above the estimates.
 
 IR drop budget
 ~~~~~~~~~~~~~~
@@ -242,21 +242,21 @@ levels: the chip's share is what the block leaves.
 ================ ==================== ==================== ====================
 Rail             Block, 1.25 times    Limit                Run
 ================ ==================== ==================== ====================
-VDD              14.14 mV (2.02%)     21 mV (3%)           signoff-9
-VSS              12.17 mV (1.74%)     21 mV (3%)           signoff-9
+VDD              14.15 mV (2.02%)     21 mV (3%)           signoff-10
+VSS              12.17 mV (1.74%)     21 mV (3%)           signoff-10
 ================ ==================== ==================== ====================
 
 The block takes 2.02% of VDD and 1.74% of VSS, so the chip's grid and
 package have 0.98 and 1.26 points of the 3% left on the two rails. The worst
 VDD pins are in the top rows of the north band, farthest from the bumps (run
-signoff-9, own IR map).
+signoff-10, own IR map).
 
 Scan
 ----
 
 Every flop outside the two reset synchronizers is a scan flop, in 16 chains
 from ``scan_in[c]`` to ``scan_out[c]``, of 1,103 to 1,104 flops each (run
-signoff-9, scan-final on route-9). Within a chain the flops follow their clock
+signoff-10, scan-final on route-10). Within a chain the flops follow their clock
 leaves, so that neighbours mostly share a leaf. One chain starts with the ``axi_clk`` flops and passes to the
 ``clk`` flops through one lockup latch. The scan flop has an inverting output
 only, so a chain with an odd number of flops delivers its input inverted.
@@ -309,7 +309,7 @@ Address      Register         Access  Fields
 Sign-off times BIST in its own mode (``mbist``) at the functional clocks. The
 bench's gate-level runs, ``mbist`` among them and ``mbist_fault`` with one
 stuck bit that BIST_FAIL must report, run on the routed netlist in sign-off's
-gatesim check, which passed in run signoff-9. Sign-off writes that netlist
+gatesim check, which passed in run signoff-10. Sign-off writes that netlist
 from the final DEF itself. The netlist for gate-level runs outside sign-off,
 the chip's included, is the simulation netlist of the views, ``pfu.v``,
 written from the same final layout: it has no taps, fill or decap, which have
@@ -357,25 +357,27 @@ change that keeps the logic (run record "Metal-only ECO rehearsal").
 Open misses
 -----------
 
-The block is not signed off. These misses stand on layout route-9, whose
-whole sign-off run is signoff-9 (release 1.2):
+The block is not signed off. These misses stand on layout route-10, whose
+whole sign-off run is signoff-10 (release 1.3):
 
 ===================================== ===================== ============== =============
 Target                                Result                Limit          Run
 ===================================== ===================== ============== =============
-sign-off's IR drop, VDD and VSS       4.38% and 4.14%       2.4%           signoff-9
-partial-load power ratio              47.6%                 35%            signoff-9
-full-load standard-cell power,        66.9 mW               65.8 mW        signoff-9
+sign-off's IR drop, VDD and VSS       4.38% and 4.14%       2.4%           signoff-10
+partial-load power ratio              47.6%                 35%            signoff-10
+full-load standard-cell power,        66.9 mW               65.8 mW        signoff-10
 release 1.2's aim
 ===================================== ===================== ============== =============
 
 Sign-off's drop is taken at the SRAMs' Liberty power, 187 of its 255 mW,
 where the requirements give 24 mW, and the own IR map at the requirements'
 load passes on both rails (2.02% and 1.74% against 3% at 1.25 times, run
-signoff-9). The partial-load ratio misses because two of five ports at line
+signoff-10). The partial-load ratio misses because two of five ports at line
 rate already move 40% of the beats (Cantan-PFU design specification, Power).
-The full-load power fell by 8.5% from release 1.1, against an aim of 10%
-(Cantan-PFU power, Full-load power recovery in release 1.2).
+The full-load power fell by 8.5% from release 1.1 in release 1.2, against an
+aim of 10% (Cantan-PFU power, Full-load power recovery in release 1.2), and
+the spares of release 1.3 add 0.01 mW to it, within that release's bound of
+67.4 mW.
 
 Hand-off views
 --------------
@@ -423,7 +425,7 @@ The constraints are the project's per-mode SDC files written out on the
 final layout, so that the port budgets name the register that stands for the
 mean clock arrival and no helper script is needed to read them.
 
-In runs views-1 to views-4, signoff-7, signoff-8 and signoff-9 every view
+In runs views-1 to views-4 and signoff-7 to signoff-10 every view
 passed its check and every bad input failed its check with the expected
 messages (the corner order and its bad case from run views-4 on):
 
