@@ -34,9 +34,13 @@ release-1.3             not finished when this record was written: 21 passed;
 
 The block is therefore not signed off. The release bars allow no open row,
 so the release run reads the two ``tool:`` rows of ``ir`` as failed, and it
-cannot pass while they stand. Its last checks, the constraint audit of the
-``mbist`` mode above all, had not ended when this record was written: run at
-``-j 5``, the three modes' audits could not all run at once.
+cannot pass while they stand. Its last checks had not ended when this record was written: run at
+``-j 5``, the three modes' constraint audits could not all run at once, and
+the ``mbist`` mode's audit, started at 11:56 after the other two had ended,
+was still running at 13:27, when the work was landed; it stopped with the
+session, so run release-1.3 has no verdict. Its checks that ended agree with
+signoff-10's, and its ``record`` check, which would have compared its figures
+with those that signoff-10 wrote to runs/signoff.csv, did not run.
 
 Report of signoff-10
 --------------------
