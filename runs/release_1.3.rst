@@ -20,27 +20,24 @@ as that of route-10 in the working tree. Two runs were made there:
   sign-off and a gate-level bench build, was killed by the kernel's
   out-of-memory killer after six and a half minutes (its main process held
   9.4 GB), with six checks passed; it was started again, from the beginning,
-  52 minutes later, beside signoff-10 alone.
+  at 10:04, beside signoff-10 and the gate-level bench build of signoff-10's
+  own power check.
 
 ======================= ===================================================
 Run                     Verdict
 ======================= ===================================================
 signoff-10              SIGNOFF OPEN: 26 passed; open: ir
-release-1.3             not finished when this record was written: 21 passed;
-                        failed: ir (its two drop rows); the constraint audit
-                        (exceptions, clocks, constrained, sdc), goals and
-                        record still running
+release-1.3             SIGNOFF FAIL: 27 passed; failed: ir
 ======================= ===================================================
 
-The block is therefore not signed off. The release bars allow no open row,
-so the release run reads the two ``tool:`` rows of ``ir`` as failed, and it
-cannot pass while they stand. Its last checks had not ended when this record was written: run at
-``-j 5``, the three modes' constraint audits could not all run at once, and
-the ``mbist`` mode's audit, started at 11:56 after the other two had ended,
-was still running at 13:27, when the work was landed; it stopped with the
-session, so run release-1.3 has no verdict. Its checks that ended agree with
-signoff-10's, and its ``record`` check, which would have compared its figures
-with those that signoff-10 wrote to runs/signoff.csv, did not run.
+The block is therefore not signed off. Both runs fail only the two drop rows
+of ``ir``, sign-off's IR drop at its own load, which signoff/pending lists as
+a fault of the command. The release bars allow no open row, so the release
+run reads them as failed. Its ``record`` check compared 23 figures with those
+that signoff-10 wrote to runs/signoff.csv, and all agreed. Run at ``-j 5``,
+the release run could not run the three modes' constraint audits at once;
+the ``mbist`` audit started at 11:56, after the other two, and the run ended
+at 13:32, after 208 minutes.
 
 Report of signoff-10
 --------------------

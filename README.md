@@ -23,10 +23,10 @@ The design is **not signed off**: only SIGNOFF PASS of the installed `signoff`
 command is. Release 1.3 is cut at commit e765621 (route-10). Its whole run
 (signoff-10, `make signoff` on a clean checkout) gave SIGNOFF OPEN, with every
 check passing but the two sign-off IR drop rows, which are listed as a fault
-of the command. The release run (`signoff run signoff/pfu.toml --release`) had
-passed 21 checks and failed `ir` on the same two rows, since the release bars
-allow nothing open, when the work was landed with its last constraint audit
-still running, so it has no verdict (run record Release 1.3). The partial-load power ratio and release 1.2's full-load power
+of the command, and the release run (`signoff run signoff/pfu.toml --release`)
+gave SIGNOFF FAIL on the same two rows, since the release bars allow nothing
+open, with its record check agreeing on all 23 figures (run record Release
+1.3). The partial-load power ratio and release 1.2's full-load power
 aim stay missed, and signoff/pending lists every open row with its figure.
 
 Release 1.3 puts 1,410 spare cells in 94 clusters into release 1.2's layout,
