@@ -143,12 +143,12 @@ each class). For each class the ingress keeps:
 * ``free``: slots that are neither occupied nor advertised, always equal to
   ``size - outstanding - occupied``.
 
-While the port is enabled, the ingress returns one credit on
-``P_rx_crd[c]`` in every cycle in which ``free`` of class ``c`` is above
-zero. A returned credit moves one slot from free to outstanding. A beat
-that arrives with a credit moves one slot from outstanding to occupied if it
-is stored, or to free if it is dropped. A beat that leaves the buffer, and a
-stored beat of a dropped message, moves one slot from occupied to free.
+While the port is enabled, every cycle in which ``free`` of class ``c`` is
+above zero is followed by one credit on ``P_rx_crd[c]``. A returned credit
+moves one slot from free to outstanding. A beat that arrives with a credit
+moves one slot from outstanding to occupied if it is stored, or to free if it
+is dropped. A beat that leaves the buffer, and a stored beat of a dropped
+message, moves one slot from occupied to free.
 
 So credits outstanding plus occupied slots never exceed the partition size,
 whatever the order of enables, disables and traffic. In particular:
@@ -175,12 +175,20 @@ Enable and disable
 ~~~~~~~~~~~~~~~~~~
 
 Ports leave core reset disabled, since the tables are not reset. A write of
-``PORT_ENABLE`` takes effect at the next message boundary on rx: at once if
-no message is being received, else after the ``eop`` beat of the current
-message (or after that message ends by a framing error). While a port is
-disabled:
+``PORT_ENABLE`` takes effect at the first edge, from edge 1 after the write
+edge on a port that had work or edge 2 on an idle one, before which no message
+is left open on rx. Beats sampled from that edge on are handled by the new
+state. A message is open from its header to the beat or missing ``valid``
+that ends it. A ``sop`` inside a message opens the next message at once, so
+the change waits for the end of that one too. The first credit of an enable
+comes one edge after the change takes effect. After a disable, the credit
+registered at that edge is still on ``P_rx_crd`` in the following cycle.
+Idle and had work are defined below, and for an enabled port in Table access.
+
+While a port is disabled:
 
 * it returns no credits;
+* it sets no ``ERR_STATUS`` bit;
 * every beat that arrives is dropped and counted in ``DROP_COUNT``, and a beat
   that carries a credit moves that slot from outstanding to free;
 * messages already in its buffer are still forwarded, and its egress works
@@ -243,6 +251,8 @@ length field, a cycle without ``valid``. A ``sop`` inside a message ends the
 open message (which is dropped) and starts a new one. A beat without a
 credit changes no credit count. The credits of the other beats of a dropped
 message are freed as described above, so upstream loses no credit.
+
+A message with several faults sets the bits of one or more of them.
 
 Class 3 beats have no credits and change no count.
 
@@ -321,7 +331,8 @@ Registers
 Addresses are byte addresses; every register is 32 bits and must be accessed
 whole. A write with ``s_axi_wstrb`` other than ``1111``, and any access to an
 address not listed, gets SLVERR and has no effect. Reserved bits read 0 and
-are ignored on writes. Write-one-to-clear bits are marked W1C.
+are ignored on writes. A write to an RO register gets SLVERR and has no
+effect. Write-one-to-clear bits are marked W1C.
 
 ============= =================== ====== ========================================
 Address       Name                Access Fields
@@ -372,16 +383,17 @@ Table access
 
 ``TABLE_p[a]`` reads and writes the routing table of port ``p``. The table
 macro is single-ported, and a lookup by the parser has priority. The access
-takes the first cycle in which the parser of that port does not look up. If
-none comes within 32 cycles, the access is cancelled without effect and
+takes the first edge, from the earliest edge given below, at which the parser
+of that port does not look up. If none of the 32 edges from the earliest edge
+is free, the access is cancelled at the last of them without effect and
 answered with SLVERR, so the other registers stay reachable under line-rate
 single-beat traffic. A lookup in a cycle before a table write takes effect
 sees the old entry, and one after it the new entry.
 
 The access reaches port ``p`` at the second ``clk`` edge after the
 ``axi_clk`` edge that accepts it, the edge at which a ``PORT_ENABLE`` write
-would be made (edge 0 below). Like an enable, it is taken one edge later on
-an idle port:
+would be made (edge 0 below). As for that write, the earliest edge is edge 1
+on a port that had work and edge 2 on an idle one:
 
 =============================================================== ============
 Ingress before edge 0                                           Earliest edge
@@ -403,8 +415,9 @@ Memory BIST
 A write of 1 to ``BIST_CTRL[0]`` starts March C- over all 25 macros at once.
 It is accepted only when every port is disabled in effect, every ingress and
 every egress is empty, and BIST is not already running; otherwise it gets
-SLVERR and has no effect. An accepted start sets busy and clears done, fail and
-BIST_FAIL. From the acceptance until busy clears:
+SLVERR and has no effect. A write of 0 has no effect and gets OKAY. An
+accepted start sets busy and clears done, fail and BIST_FAIL. From the
+acceptance until busy clears:
 
 * writes of ``PORT_ENABLE`` and all ``TABLE`` accesses get SLVERR and have no
   effect;
@@ -426,16 +439,26 @@ two or more ingress ports, one egress     round robin between ports; order betwe
                                           ports is free, order within a class and
                                           port is kept
 AXI table access and a parser lookup      the lookup first; the access waits up to
-                                          32 cycles, then SLVERR without effect
+                                          32 edges, then SLVERR without effect
 AXI write and AXI read waiting together   the write first, and the read sees it
-enable or disable against traffic         takes effect at the next rx message
-                                          boundary
+enable or disable against traffic         takes effect at the first edge, from
+                                          edge 1 or 2, with no message left open
+                                          on rx
 partition write against traffic           SLVERR unless disabled in effect and
                                           empty
 BIST start against traffic                SLVERR unless every port is disabled and
                                           empty and every egress is empty
 enable or table access during BIST        SLVERR, no effect
 ``P_tx_crd`` in the cycle of a grant      both counted, the credit is kept
+drop against a clear of its count or bit  a bit set or a beat counted at the write
+                                          edge is kept, and earlier ones are
+                                          cleared. A fault decided by the beat
+                                          (or missing ``valid``) sampled at edge
+                                          ``s`` sets its bit at ``s + 2`` and
+                                          counts its dropped beats one per edge
+                                          from ``s + 3``, after beats still being
+                                          counted. For a route fault, ``s`` is
+                                          one edge after its header is sampled.
 core reset alone                          see below
 AXI reset alone                           see below
 both resets                               each as alone, in any order
@@ -459,11 +482,11 @@ Core reset (``rst_n``)
   ``P_tx_valid`` are low, arriving beats are ignored and ``P_tx_crd`` is not
   counted.
 * After release, all ports are disabled, so no credit is returned until
-  software enables a port. ``P_tx_crd`` is counted from the 8th ``clk``
-  rising edge after ``rst_n`` is seen high (edge 1 is the first rising edge
-  with ``rst_n`` high); a link controller that leaves reset with the unit must
-  not return credits before then. Link controllers reset their credit counts
-  with the unit.
+  software enables a port. ``P_tx_crd`` is counted, and arriving beats are
+  taken, from the 8th ``clk`` rising edge after ``rst_n`` is seen high (edge 1
+  is the first rising edge with ``rst_n`` high); a link controller that
+  leaves reset with the unit must not return credits before then. Link
+  controllers reset their credit counts with the unit.
 * The AXI side sees the core reset through a register on ``axi_clk`` that
   samples the pipelined core reset, so the AXI handshake never changes
   asynchronously. While the reset is seen, ``awready``, ``wready`` and

@@ -92,6 +92,11 @@ E7        tx register or pool, pool entry return register
 E8        pool entry counted at the allocator, usable by the grant at E9
 ========= ===================================================================
 
+The model registers a credit at the edge of its read (E5), one edge before
+the RTL does (E6, design specification, Pipeline and latency). A slot is
+therefore reused one cycle sooner in the model, which is the harder case for
+the buffer.
+
 ``P_tx_crd`` is captured at the edge that ends its cycle and counted at the
 next one, in both the egress counter and the allocator's net count. The
 allocator keeps the head and next request per class. A grant holds the

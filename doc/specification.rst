@@ -36,7 +36,9 @@ Instance                         Module               Contents
 ================================ ==================== ==========================================
 
 SRAMs, clock gates and synchronizers sit behind the wrappers pfu_sram_2p_64x64,
-pfu_sram_1p_64x21, pfu_clock_gate, pfu_sync and pfu_reset_sync.
+pfu_sram_1p_64x21, pfu_clock_gate, pfu_sync and pfu_reset_sync. pfu_sync is a
+two-flop synchronizer, whose ``q`` takes ``d`` two ``clk`` edges later. No
+instance uses it.
 
 Port slice
 ~~~~~~~~~~
@@ -175,12 +177,12 @@ its egress free and link credits waiting.
      - grant
      - allocator
    * - E5
-     - buffer read at the class head (the beat leaves the buffer),
-       ``P_rx_crd`` pulse
-     - macro row, south band
+     - buffer read at the class head (the beat leaves the buffer)
+     - macro row
    * - E6
-     - read data beside the macros (crossbar input register)
-     - macro row channels
+     - read data beside the macros (crossbar input register), ``P_rx_crd``
+       pulse
+     - macro row channels, south band
    * - E7
      - crossbar output into the tx register, or into the pool
      - north band
@@ -200,10 +202,10 @@ Length Request registered                           Header on tx pins Limit
 ====== ============================================ ================= =====
 
 Three-beat messages use the whole limit, so no stage can be added anywhere on
-this path. The credit of a beat is registered at E5 together with its read,
-so it is on ``P_rx_crd`` in the cycle in which the beat leaves the buffer,
-3 cycles inside the bound. While a port is enabled, every cycle in which a
-beat of class ``c`` is read has a pulse on ``P_rx_crd[c]``.
+this path. The credit of a beat is registered at E6, one edge after its read,
+so it is on ``P_rx_crd`` in the cycle after the beat leaves the buffer,
+2 cycles inside the bound. While a port is enabled, every cycle in which a
+beat of class ``c`` is read is followed by a pulse on ``P_rx_crd[c]``.
 
 Three paths cannot be pipelined, because each is one of the stages above. The
 macro figures are from the typical view with the 10% derate.
@@ -216,7 +218,7 @@ E2 to E3     table clock-to-output, ID decode, route array and       647 ps less
 E3 to E4     request wires to the middle of the die, allocation,     647 ps, with wires of up to
              grant register                                          half the width
 E4 to E5     grant wires back to the slice, head pointer select,     647 ps less the macro's 55 ps
-             BIST mux, macro setup, credit register                  setup *(estimate)*, about 590 ps
+             BIST mux, macro setup                                   setup *(estimate)*, about 590 ps
 ============ ======================================================= ==================================
 
 Throughput
