@@ -422,8 +422,9 @@ The table macro has one port and the parser has priority. An AXI table access
 takes the first cycle in which that port's parser does not look up, which is
 any cycle whose rx register holds no header of an enabled port. Only unbroken
 single-beat headers keep the table busy, and under line-rate single-beat
-traffic they can do so forever. The slice therefore counts 32 cycles from
-the request. If no free cycle has come by then, it answers with the timeout
+traffic they can do so forever. The slice therefore counts 32 edges from the
+earliest edge of the access (Table access in the interface). If none of them
+is free, it answers at the last one with the timeout
 flag and the csr returns SLVERR without effect, so the AXI port and every
 other register stay reachable. The bound of 32 cycles (21 ns) keeps every AXI
 access short, and any gap in the traffic within it is used. A disabled port
