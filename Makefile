@@ -4,9 +4,9 @@ SHELL := /bin/bash
 CONFIG := signoff/pfu.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci bench mutants lock early early-synth signoff model place floorplan-check route gds views flow-check-routed own-checks scan-final FORCE
+.PHONY: help ci bench coverage mutants lock early early-synth signoff model place floorplan-check route gds views flow-check-routed own-checks scan-final FORCE
 help:
-	@echo "targets: synth equivalence bench mutants model place early floorplan-check scan-check scan-shift xcheck ci signoff"
+	@echo "targets: synth equivalence bench coverage mutants model place early floorplan-check scan-check scan-shift xcheck ci signoff"
 
 include tools/tools.mk
 -include model/model.mk
@@ -22,6 +22,9 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) -j $(TOOL_THREADS) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run $(CONFIG) -j $(TOOL_THREADS) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 lock:
 	signoff lock
@@ -68,6 +71,6 @@ flow-check-routed: flow-final
 	$(MAKE) --no-print-directory flow-check FLOW_CHECKED=13_final
 
 # CONTINUOUS INTEGRATION
-CI_STEPS ?= bench mutants xcheck xcheck-bad synth equivalence flow-final flow-spares flow-slack flow-sources-check equivalence-final flow-check flow-check-routed scan-check scan-shift early
+CI_STEPS ?= bench coverage mutants xcheck xcheck-bad synth equivalence flow-final flow-spares flow-slack flow-sources-check equivalence-final flow-check flow-check-routed scan-check scan-shift early
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

@@ -282,8 +282,8 @@ model``.
        pool size comes near the estimate.
      - minor
      - The planned size is corrected at trial synthesis to about 57,000 cells
-       at 7 entries, with no logic added or removed, and the cell bar is twice
-       that, 114,000 (Egress pool sizing).
+       at 7 entries, with no logic added or removed. Sign-off's size bar is
+       1.5 times that, 85,500 synthesized cells (Egress pool sizing).
      - runs synth-p7 and synth-p3, sign-off ``size``
    * - 25
      - The own IR map stands in for sign-off at the requirements' load, so a

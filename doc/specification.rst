@@ -296,8 +296,8 @@ Planned size, corrected             about 57,000 cells at 7 entries
 The first estimates counted an entry at about 1,350 cells, where trial
 synthesis gives (56,872 - 46,836) / 20 = 502. The planned size is therefore
 corrected at trial synthesis to about 57,000 cells at 7 entries, with no
-logic added or removed, and the sign-off cell bar of 114,000 is twice that
-corrected size.
+logic added or removed. Sign-off's size check allows 1.5 times the planned
+size, so the bar is 85,500 synthesized cells.
 
 Class isolation
 ~~~~~~~~~~~~~~~

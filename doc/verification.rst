@@ -316,7 +316,9 @@ Coverage
 --------
 
 The sign-off coverage check merges all runs and counts the lines and branches
-of the RTL, each module once. The bar is 90% of each.
+of the RTL, each module once. The bar is 90% of each. It runs in ``make ci``
+as well as in the whole sign-off, so a change that drops coverage below the
+bar fails CI.
 
 =========== ============= ======== ====================================================
 Item        Covered       Figure   Not reached

@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 114000                        # twice the planned size of about 57,000 cells at POOL_ENTRIES 7,
-                                      # corrected at trial synthesis from the first estimate of 80,000
+cells = 57000                         # planned size at POOL_ENTRIES 7, corrected at trial synthesis
+                                      # from the first estimate of 80,000
 
 [limits]
 ir_drop_pct = 2.4                     # 3% at 1.25 times full-load power, taken at 1.0 times

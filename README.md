@@ -51,7 +51,7 @@ from their commits.
 |---|---|---|---|
 | Line rate in `workload` | at least 99.5% | 99.98% | signoff-10, e765621 |
 | Pin to pin, uncontended | at most 8 cycles | 7 / 7 / 8 cycles for 1 / 2 / 3 beats | signoff-10, e765621 |
-| Cells | about 57,000 planned (corrected at trial synthesis, runs synth-p7 and synth-p3), at most 114,000 | 56,674 synthesized at `POOL_ENTRIES` 7; 75,093 placed after routing, 73,683 of the design and 1,410 spares; 12,522 um2 of standard cells, 12,357 of the design and 164.5 of spares (release 1.2: 73,683 and 12,357 um2) | signoff-10, e765621 |
+| Cells | about 57,000 planned (corrected at trial synthesis, runs synth-p7 and synth-p3); sign-off's size bar is 1.5 times that, 85,500 synthesized | 56,674 synthesized at `POOL_ENTRIES` 7; 75,093 placed after routing, 73,683 of the design and 1,410 spares; 12,522 um2 of standard cells, 12,357 of the design and 164.5 of spares (release 1.2: 73,683 and 12,357 um2) | signoff-10, e765621 |
 | Outline | at most 26,700 um2 | 26,692 um2 (258.12 x 103.41 um) | signoff-10, e765621 |
 | Coverage, lines and branches | at least 90% | 99.5% and 99.5% | signoff-10, e765621 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (survivor 11 proved equal by SBY) | signoff-10, e765621 |
@@ -146,8 +146,9 @@ tools/README.rst, Verilator, OpenROAD and, for `make model`, Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and the four-state check through sign-off, synthesis and its proof, the layout to the final DEF with the spare check and a slack gate, the check of the sign-off configuration's feed points against the grid, the routed netlist's proof, the floorplan and scan checks, the scan shift simulation, and the early check on the placed DEF |
+| `make ci` | the test command: bench, coverage, mutants and the four-state check through sign-off, synthesis and its proof, the layout to the final DEF with the spare check and a slack gate, the check of the sign-off configuration's feed points against the grid, the routed netlist's proof, the floorplan and scan checks, the scan shift simulation, and the early check on the placed DEF |
 | `make bench` | sign-off's lock, design and bench checks |
+| `make coverage` | sign-off's coverage check (also in `make ci`) |
 | `make synth`, `make equivalence` | synthesis and its proof against the RTL |
 | `make flow-groute` | layout through global route |
 | `make flow-groute-trial TRIAL=NAME ...` | routes the saved global route design again with one change to the router's capacity, for trials (flow/groute_trial.tcl) |
