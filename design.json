@@ -61,6 +61,7 @@
       "+test=resets",
       "+test=config",
       "+test=errors",
+      "+test=partition_end",
       "+test=starve",
       "+test=single",
       "+test=random"

@@ -119,6 +119,12 @@ Plusargs                       Cycles  What it does
                                        invalid route and a ``sop`` inside a message are
                                        followed at once by a good message of the same
                                        class.
+``+test=partition_end``        1,347   Partition writes whose base plus size is 128 to
+                                       190 on four ports, each on a window that no
+                                       other window overlaps, must get SLVERR and leave
+                                       the register as read before. Windows ending at 64
+                                       are then accepted, and an enable returns exactly
+                                       each window's size in credits.
 ``+test=starve``               31,815  One egress without link credits of one class while
                                        the others flow through it; a 3-beat message behind
                                        a stream of one-beat messages at an egress whose
@@ -140,7 +146,7 @@ Plusargs                       Cycles  What it does
                                        with uneven link latencies and register traffic.
 ============================== ======= ===================================================
 
-Cycle counts are from Verilator, where the eleven runs take about 6 s
+Cycle counts are from Verilator, where the twelve runs take about 6 s
 together. The power runs are ``workload``, ``idle`` and
 ``partial``. Their windows hold steady-state activity only, and the checks
 added after the ``idle`` window do not change it.
@@ -290,8 +296,10 @@ written as the sentence we propose for Cantan-PFU interface.
 Status
 ------
 
-With the RTL as it stands, all eleven runs pass in Verilator and in the team's
-simulator. The runs that gained checks for mutants (``idle``, ``mbist``,
+With the RTL as it stands, all twelve runs pass in Verilator and in the team's
+simulator. In the team's simulator ``partition_end`` fails on the design with
+the window end formed in 7 bits, where all nine writes of 128 or more were
+accepted. The runs that gained checks for mutants (``idle``, ``mbist``,
 ``resets``, ``config``, ``errors``, ``starve`` and ``single``) also pass with
 seeds 2 to 5. After the pool-entry and AXI-release checks were added, all
 eleven runs passed again in both simulators, ``single`` and ``resets`` with

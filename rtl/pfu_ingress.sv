@@ -381,17 +381,17 @@ module pfu_ingress (
   logic       part_ok;
   logic       part_check_q;
   logic       part_ok_q;
-  logic [6:0] part_end;
+  logic [7:0] part_end;                 // a size of up to 127 is written, so the end needs 8 bits
 
   always_comb begin
-    part_end = {1'b0, part_base_q} + part_size_q;
+    part_end = {2'b0, part_base_q} + {1'b0, part_size_q};
     part_ok = part_class_q != 2'd3 && !enable_q && ingress_empty
-              && part_size_q >= 7'd3 && part_end <= 7'd64;
+              && part_size_q >= 7'd3 && part_end <= 8'd64;
     for (int c = 0; c < CLASSES; c++) begin
       if (part_class_q == 2'(c)) begin
         part_ok = part_ok && part_size_q >= outstanding_q[c];
       end else begin
-        part_ok = part_ok && (part_end <= {1'b0, base_q[c]} || {1'b0, base_q[c]} + size_q[c] <= {1'b0, part_base_q});
+        part_ok = part_ok && (part_end <= {2'b0, base_q[c]} || {2'b0, base_q[c]} + {1'b0, size_q[c]} <= {2'b0, part_base_q});
       end
     end
   end

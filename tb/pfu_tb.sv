@@ -2124,6 +2124,52 @@ module pfu_tb;
     final_checks();
   endtask
 
+  // PARTITION END
+  // The caller keeps the other two windows of the port below the written base, so that only
+  // the end of the window can refuse the write. The register is compared with its own earlier
+  // value, because the model takes on whatever the unit answers OKAY.
+  task automatic part_end_refused(int port, int cls, int base, int size);
+    logic [31:0] previous;
+    logic [31:0] readback;
+    reg_read(reg_part(port, cls), previous);
+    part_try(port, cls, base, size, RESP_SLVERR, $sformatf("ending at %0d", base + size));
+    reg_read(reg_part(port, cls), readback);
+    if (readback !== previous)
+      fail($sformatf("%s class %0d: PART reads %h after a refused write of base %0d size %0d, %h before",
+                     port_name(port), cls, readback, base, size, previous));
+  endtask
+
+  task automatic test_partition_end();
+    set_watchdog(4000);
+    power_on_reset();
+
+    // Class 2 on top, reset layout
+    part_end_refused(3, 2, 43, 85);
+    part_end_refused(3, 2, 63, 127);
+    part_end_refused(1, 2, 44, 120);
+    part_end_refused(2, 2, 43, 127);
+
+    // Class 0 and class 1 on top
+    move_partitions(0, '{16, 0, 8}, '{16, 8, 8});
+    move_partitions(4, '{0, 20, 10}, '{10, 30, 10});
+    part_end_refused(0, 0, 16, 112);
+    part_end_refused(0, 0, 30, 100);
+    part_end_refused(0, 0, 63, 127);
+    part_end_refused(4, 1, 20, 108);
+    part_end_refused(4, 1, 50, 127);
+
+    // Windows ending at the top of the buffer
+    part_try(3, 2, 45, 19, RESP_OKAY, "ending at 64");
+    part_try(0, 0, 40, 24, RESP_OKAY, "ending at 64");
+    part_try(4, 1, 36, 28, RESP_OKAY, "ending at 64");
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < CLASSES; c++) reg_check(reg_part(p, c));
+
+    // Credits on enable show the sizes the ingress kept.
+    enable_ports(5'h1f);
+    final_checks();
+  endtask
+
   // ERRORS
   task automatic check_errors(int port, int bit_index, int beats);
     int low;
@@ -2650,6 +2696,7 @@ module pfu_tb;
       "starve": test_starve();
       "config": test_config();
       "errors": test_errors();
+      "partition_end": test_partition_end();
       "mbist": test_mbist(0);
       "mbist_fault": test_mbist(1);
       "resets": test_resets();
