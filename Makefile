@@ -44,7 +44,7 @@ early-synth: $(SYNTH_DIR)/pfu.v
 # SIGNOFF_JOBS caps the sign-off command's parallel tools, each of which
 # takes about 2 GB; two whole runs side by side at the default ran out of
 # memory.
-OWN_CHECKS ?= xcheck xcheck-bad xcheck-gates axi-reset-holdoff scan-final flow-spares equivalence-final views-check gating-share power-ratios ir-map
+OWN_CHECKS ?= xcheck xcheck-bad xcheck-gates axi-reset-holdoff scan-final flow-spares flow-bist-select equivalence-final views-check gating-share power-ratios ir-map
 SIGNOFF_JOBS ?=
 signoff: flow-gds flow-views
 	status=0; \
@@ -71,6 +71,6 @@ flow-check-routed: flow-final
 	$(MAKE) --no-print-directory flow-check FLOW_CHECKED=13_final
 
 # CONTINUOUS INTEGRATION
-CI_STEPS ?= bench coverage mutants xcheck xcheck-bad synth equivalence flow-final flow-spares flow-slack flow-sources-check equivalence-final flow-check flow-check-routed scan-check scan-shift early
+CI_STEPS ?= bench coverage mutants xcheck xcheck-bad synth equivalence flow-final flow-spares flow-slack flow-bist-select flow-sources-check equivalence-final flow-check flow-check-routed scan-check scan-shift early
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

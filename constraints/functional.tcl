@@ -8,12 +8,13 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # MEMORY BIST
 # Synthesis reads this file without a mode, so that both sides of the macro muxes are built for speed.
-if {[info exists bist_select]} {
-    # The select flop in each port steers its five macros to the data path (0) or to BIST (1). It changes
-    # only while every macro is idle, so func holds it at 0 and mbist at 1, each timing one side of the muxes.
-    # The kit's flops drive QN alone, which carries the select inverted.
+# The select flop in each port steers its five macros to the data path (0) or to BIST (1). It stays 0 in
+# functional use, so func holds it there. The mbist mode leaves it free, because the first March write
+# reaches the macros in the cycle after the select rises, and the select's own path must be timed.
+# The kit's flops drive QN alone, which carries the select inverted.
+if {[info exists bist_select] && $bist_select == 0} {
     foreach pin [get_pins -of_objects [get_cells {*u_port.bist_sel_q*}] -filter "direction == output"] {
-        set_case_analysis [expr {[string match *QN [get_full_name $pin]] ? 1 - $bist_select : $bist_select}] $pin
+        set_case_analysis [expr {[string match *QN [get_full_name $pin]] ? 1 : 0}] $pin
     }
 }
 

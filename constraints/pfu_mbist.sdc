@@ -1,2 +1,1 @@
-set bist_select 1
 source constraints/functional.tcl

@@ -3,11 +3,12 @@ set axi_clk_period 10000
 source constraints/clocks.tcl
 
 # TEST PINS
-# The tester holds both high while it shifts, which also bypasses the reset synchronizers.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# test_mode is set before a test and kept through it, and bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports test_mode]
 
-# The tester also holds both reset pins high while it shifts. With test_mode at 1 they reach
-# the flops' reset pins without a synchronizer, so they are held here instead of bounded.
+# The tester holds both reset pins high from before the first shift to the end of the test. With
+# test_mode at 1 they reach the flops' reset pins without a synchronizer, so they are held here
+# instead of bounded. A release before the first load disturbs nothing that the load does not set.
 set_case_analysis 1 [get_ports {rst_n axi_rst_n}]
 
 # DRIVERS AND LOADS
@@ -25,8 +26,13 @@ set_input_delay {*}$core_clock -max $tester_budget [get_ports scan_in*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 set_output_delay {*}$core_clock -max $tester_budget [get_ports scan_out*]
 
+# scan_en falls one shift period before a capture edge and rises one before the next shift, so it
+# is left free and timed here, with the scan pins' budget. Both sides of the scan muxes are timed too.
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$core_clock -max $tester_budget [get_ports scan_en]
+
 # FUNCTIONAL PORTS
-# Nothing is captured from the data ports while scan_en is 1. They take the tester budget of the scan pins.
+# The data ports are captured only in a capture cycle at the shift clock. They take the tester budget of the scan pins.
 set core_inputs [get_ports -filter "direction == input" {l* fab_*}]
 set core_outputs [get_ports -filter "direction == output" {l* fab_*}]
 set_input_delay {*}$core_clock -min 0 $core_inputs

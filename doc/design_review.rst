@@ -11,8 +11,8 @@ design specification, or kept with the reason why no fix exists.
 Rows 1 to 13 come from the first review and rows 14 to 19 from a second
 review of the revised plan. Rows 20 to 22 and 27 are changes that we made to
 the architecture afterwards, which went through the same review, and rows 23
-to 26 and 28 are faults in the plan or its limits found later by runs and
-checks. Rows 31 to 35 were found in the layout by the power work on route-8
+to 26, 28 and 39 to 41 are faults in the plan, the design or its limits
+found later by runs and checks. Rows 31 to 35 were found in the layout by the power work on route-8
 (run record Power trials on route-8). Bench runs are named as in Cantan-PFU
 design specification, Verification, and the Murphi models run with ``make
 model``.
@@ -346,7 +346,8 @@ model``.
        analysis on its output pin, but the kit's flops drive only QN, which
        carries the select inverted. So ``func`` timed the BIST side of the
        macro muxes and ``mbist`` the data path. Both sides met timing in one
-       mode or the other, so no path was left untimed.
+       mode or the other, but the select's own transition was timed in
+       neither (row 39).
      - minor
      - The case value follows the pin: inverted on QN (Modes).
      - sign-off ``corners`` and ``slack`` in each mode; the hand-off views'
@@ -472,3 +473,35 @@ model``.
        design keeps route-9's master and place.
      - runs route-10a and route-10 (``make power-ratios``), run record Spare
        cells in the base
+   * - 39
+     - Both ``func`` and ``mbist`` held each port's BIST select flop
+       constant, on the reason that it changes only while every macro is
+       idle. It rises in the edge before the first March write (w0 at
+       address 0) reaches the macros, so its path through some 340 mux
+       selects a port to the enable, address and data pins of five macros
+       must settle in one ``clk`` cycle, and no mode timed it. Late, the
+       write is lost and BIST fails a good macro.
+     - serious
+     - Fixed: ``mbist`` leaves the select free, so the select and both sides
+       of the macro muxes are timed at both corners (Modes).
+     - ``make flow-bist-select``, which fails on the mode with the select
+       held; sign-off ``slack`` in ``mbist``
+   * - 40
+     - ``shift`` held ``scan_en`` at 1, so its change one shift period before
+       a capture edge was timed in no mode. Freed, one scan flop's ``SE`` pin
+       next to the ``scan_en`` port buffer missed hold by 33 ps at the slow
+       corner on the layout before the fix.
+     - minor
+     - Fixed: ``shift`` leaves ``scan_en`` free with the scan pins' budget,
+       and the flow's hold repair sees it with no minimum delay (Modes).
+     - sign-off ``slack`` in ``shift``
+   * - 41
+     - A ``PART`` write whose base plus size is 128 or more was accepted,
+       because the window's end was formed in 7 bits and wrapped (base 3,
+       size 126 gave 1). With the other classes moved to the top of the
+       buffer, an enable then returned 126 credits for a 64-beat buffer,
+       and traffic through the port delivered stale and invented beats.
+     - serious
+     - Fixed: the end is formed and compared in 8 bits, so every such write
+       gets SLVERR and changes nothing.
+     - bench run ``partition_end``, which fails on the design before the fix

@@ -261,12 +261,13 @@ leaves, so that neighbours mostly share a leaf. One chain starts with the ``axi_
 ``clk`` flops through one lockup latch. The scan flop has an inverting output
 only, so a chain with an odd number of flops delivers its input inverted.
 
-Shift mode holds:
+Shift mode holds these pins, and times ``scan_en`` like a scan input:
 
 ============== ======= ====================================================
 Pin            Value   Reason
 ============== ======= ====================================================
-``scan_en``    1       selects the scan inputs and opens every clock gate
+``scan_en``    free    1 selects the scan inputs and opens every clock gate;
+                       it changes one shift period before a capture edge
 ``test_mode``  1       bypasses the reset synchronizers
 ``rst_n``      1       the flops' resets are not synchronized in test mode
 ``axi_rst_n``  1       likewise
@@ -276,7 +277,9 @@ Pin            Value   Reason
 
 The scan pins, and every functional port in shift, take 30% of the 10 ns
 period outside the block. The modes are ``func``, ``shift`` and ``mbist``, so
-capture is not timed at speed, and no ATPG patterns come with the block.
+capture is timed at the 10 ns shift clock but not at speed, and no ATPG
+patterns come with the block. The reset pins must be high from before the
+first shift to the end of a test.
 
 Memory BIST
 -----------
@@ -306,7 +309,9 @@ Address      Register         Access  Fields
                                       b of port p, bit 20 + p the table of port p
 ============ ================ ======= ================================================
 
-Sign-off times BIST in its own mode (``mbist``) at the functional clocks. The
+Sign-off times BIST in its own mode (``mbist``) at the functional clocks,
+with each port's BIST select free, since it rises in the edge before the
+first March write reaches the macros. The
 bench's gate-level runs, ``mbist`` among them and ``mbist_fault`` with one
 stuck bit that BIST_FAIL must report, run on the routed netlist in sign-off's
 gatesim check, which passed in run signoff-10. Sign-off writes that netlist

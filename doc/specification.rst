@@ -574,18 +574,30 @@ Modes
      - 1.5 GHz and 750 MHz
      - ``bist_sel_q`` = 0, the data path drives the macros
    * - shift
-     - 1
+     - free
      - 1
      - 10 ns both
-     - clock-gate test enables on, reset synchronizers bypassed
+     - reset synchronizers bypassed, ``rst_n`` and ``axi_rst_n`` = 1
    * - mbist
      - 0
      - 0
      - 1.5 GHz and 750 MHz
-     - ``bist_sel_q`` = 1, BIST drives the macros
+     - none on ``bist_sel_q``, so both sides of the macro muxes and the
+       select itself are timed
 
-The select flops are held through their output pin, which is QN on the kit's
-flops, so the case value there is the select inverted.
+In ``func`` the select flops are held through their output pin, which is QN
+on the kit's flops, so the case value there is 1. In ``mbist`` the select is
+left free because it rises in the edge before the first March write (w0 at
+address 0) reaches the macros, so its path to the enable, address and data
+pins of all five macros of its port must settle in one ``clk`` cycle.
+
+``test_mode`` is set before a test and kept through it, so every mode holds
+it. ``scan_en`` changes one shift period before a capture edge and again
+before the next shift, so ``shift`` leaves it free with the scan pins' budget
+and times both sides of the scan muxes at 10 ns. The tester holds ``rst_n``
+and ``axi_rst_n`` high from before the first shift to the end of a test. A
+release before the first load changes nothing that the load does not set, so
+``shift`` holds them too.
 
 Scan
 ----

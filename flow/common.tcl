@@ -50,11 +50,16 @@ proc repair_hold {margin} {
 
 # The flow times one set of constraints for all three modes. The functional
 # mode's SDC holds the test pins and the BIST select flops by case analysis;
-# taking those off lets repair see the shift paths (flop to scan input) and
-# the BIST side of the macro muxes, which the shift and mbist modes time.
+# taking those off lets repair see the shift paths (flop to scan input),
+# scan_en, and the BIST select and both sides of the macro muxes, which the
+# shift and mbist modes time.
 proc free_mode_pins {} {
     unset_case_analysis [get_ports $::mode_ports]
     unset_case_analysis [get_pins -of_objects [get_cells $::mode_select_cells] -filter "direction == output"]
+
+    # The shift mode times scan_en with no minimum delay, so hold repair
+    # must see it too. Its setup is left to that mode's 10 ns period.
+    set_input_delay {*}$::core_clock -min 0 [get_ports scan_en]
 }
 
 # The port budgets count from the register whose clock arrives nearest the

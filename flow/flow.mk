@@ -51,7 +51,7 @@ flow_run = @echo "flow: $1"; start=$$(date +%s); \
 	$(FLOW_RUN) -log $(FLOW_RESULTS)/$1.log $2 > /dev/null 2>&1 || { tail -n 20 $(FLOW_RESULTS)/$1.log; exit 1; }; \
 	echo "$1 $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_RESULTS)/times.txt
 
-.PHONY: flow-sources-check flow-slack flow-floorplan flow-place flow-cts flow-groute flow-route flow-eco flow-final flow-gds flow-views \
+.PHONY: flow-sources-check flow-slack flow-bist-select flow-floorplan flow-place flow-cts flow-groute flow-route flow-eco flow-final flow-gds flow-views \
         flow-picture flow-sources flow-check flow-clean flow-force
 
 flow-floorplan: $(FLOW_RESULTS)/5_grid.odb
@@ -249,6 +249,17 @@ flow-slack: $(FLOW_RESULTS)/13_final.odb
 	flow/slack.sh $(FLOW_RESULTS)/13_final.timing.rpt
 	@if flow/slack.sh tests/cases/slack_negative.rpt /dev/null > /dev/null; then \
 	    echo "slack: the negative case passed"; exit 1; else echo "slack: the negative case fails as it must"; fi
+
+# BIST SELECT TIMING
+# In the mbist mode every macro must be timed from its port's select flop,
+# whose rise meets the first March write, with no negative slack at either
+# corner. The mode as it was with the select held constant must fail.
+BIST_SELECT_RUN = $(FLOW_ENV) FLOW_SDC=constraints/pfu_mbist.sdc $(PNR) -no_init -exit -threads $(FLOW_THREADS)
+flow-bist-select: $(FLOW_RESULTS)/13_final.odb
+	@$(BIST_SELECT_RUN) -log $(FLOW_RESULTS)/bist_select.log flow/bist_select.tcl > /dev/null 2>&1; \
+	    status=$$?; grep -h "^setup\|^hold\|^bist select\|FLOW-ERROR" $(FLOW_RESULTS)/bist_select.log; [ $$status -eq 0 ] || exit 1
+	@if BIST_SELECT_EXTRA_SDC=tests/cases/bist_select_held.sdc $(BIST_SELECT_RUN) -log $(FLOW_RESULTS)/bist_select_held.log flow/bist_select.tcl > /dev/null 2>&1; then \
+	    echo "bist select: the held-select case passed"; exit 1; else echo "bist select: the held-select case fails as it must"; fi
 
 # SPARE CELLS
 # The spares at the final DEF against flow/spares.plan and against the places
