@@ -10,8 +10,8 @@ reset, power and test the block. What the ports carry and what the registers
 do is specified in Cantan-PFU interface, and we do not repeat it here.
 
 Unless a figure names another run, the figures below come from run
-signoff-10, the whole sign-off run of release 1.3 on the routed layout of run
-route-10, whose own checks include ``make views-check`` on the views that
+signoff-11, the whole sign-off run of release 1.4 on the routed layout of run
+route-11, whose own checks include ``make views-check`` on the views that
 ``make views`` wrote.
 
 Pins
@@ -169,17 +169,18 @@ each group of ports:
 ======================== ================ ================ ================
 Ports, setup / hold      slow             typical          fast
 ======================== ================ ================ ================
-links, inputs            +134.9 / +111.0  +204.4 / +73.1   +241.2 / +52.4
-links, outputs           +126.2 / +128.8  +194.1 / +90.5   +231.3 / +66.6
-fabric, inputs           +143.3 / +109.0  +198.4 / +71.2   +225.4 / +53.7
-fabric, outputs          +116.5 / +129.2  +165.7 / +93.4   +194.1 / +71.9
-AXI, inputs              +428.0 / +57.8   +494.2 / +37.5   +530.6 / +23.2
-AXI, outputs             +430.5 / +100.0  +496.2 / +68.9   +532.5 / +49.8
+links, inputs            +123.7 / +103.0  +197.1 / +70.2   +235.1 / +54.1
+links, outputs           +126.8 / +131.4  +193.3 / +93.6   +232.9 / +70.6
+fabric, inputs           +99.2 / +119.2   +174.0 / +79.4   +211.8 / +59.4
+fabric, outputs          +113.9 / +129.6  +165.7 / +95.5   +188.2 / +75.3
+AXI, inputs              +428.4 / +58.4   +492.4 / +36.5   +530.9 / +25.0
+AXI, outputs             +437.3 / +95.0   +500.1 / +64.8   +535.6 / +46.7
 ======================== ================ ================ ================
 
-Slack is in ps, from the views check of run signoff-10 (the views of
-route-10). Sign-off times the same budgets on the flat layout in every mode and
-corner (run signoff-10). Eleven inputs
+Slack is in ps, from the views check of route-11's views (run views-11 in the
+working tree, on the final DEF that run signoff-11 rebuilt bit for bit).
+Sign-off times the same budgets on the flat layout in every mode and corner
+(run signoff-11). Eleven inputs
 (``s_axi_wdata[31:21]``) are read by no register and nine outputs
 (``s_axi_bresp[0]``, ``s_axi_rresp[0]``, ``s_axi_rdata[31:25]``) are tied, so
 they have no timing arc.
@@ -224,8 +225,8 @@ Macro                        Count  Each           Total
 ``fakeram7_64x21``           5      0.4 mW         2 mW
 ============================ ====== ============== ============
 
-Standard cells draw 66.9 mW at full load at the typical corner (run signoff-10,
-own power checks; the same in release 1.2, 73.1 mW in release 1.1). Sign-off's
+Standard cells draw 66.9 mW at full load at the typical corner (run power-11
+on route-11; the same in releases 1.2 and 1.3, 73.1 mW in release 1.1). Sign-off's
 own power check counts the macros by their Liberty power, 187 mW of 255 mW in
 all (run signoff-10), well above the estimates.
 
@@ -242,21 +243,21 @@ levels: the chip's share is what the block leaves.
 ================ ==================== ==================== ====================
 Rail             Block, 1.25 times    Limit                Run
 ================ ==================== ==================== ====================
-VDD              14.15 mV (2.02%)     21 mV (3%)           signoff-10
-VSS              12.17 mV (1.74%)     21 mV (3%)           signoff-10
+VDD              14.27 mV (2.04%)     21 mV (3%)           ir-11
+VSS              12.27 mV (1.75%)     21 mV (3%)           ir-11
 ================ ==================== ==================== ====================
 
-The block takes 2.02% of VDD and 1.74% of VSS, so the chip's grid and
-package have 0.98 and 1.26 points of the 3% left on the two rails. The worst
+The block takes 2.04% of VDD and 1.75% of VSS, so the chip's grid and
+package have 0.96 and 1.25 points of the 3% left on the two rails. The worst
 VDD pins are in the top rows of the north band, farthest from the bumps (run
-signoff-10, own IR map).
+ir-11, own IR map).
 
 Scan
 ----
 
 Every flop outside the two reset synchronizers is a scan flop, in 16 chains
 from ``scan_in[c]`` to ``scan_out[c]``, of 1,103 to 1,104 flops each (run
-signoff-10, scan-final on route-10). Within a chain the flops follow their clock
+views-11, scan-final on route-11). Within a chain the flops follow their clock
 leaves, so that neighbours mostly share a leaf. One chain starts with the ``axi_clk`` flops and passes to the
 ``clk`` flops through one lockup latch. The scan flop has an inverting output
 only, so a chain with an odd number of flops delivers its input inverted.
@@ -314,7 +315,7 @@ with each port's BIST select free, since it rises in the edge before the
 first March write reaches the macros. The
 bench's gate-level runs, ``mbist`` among them and ``mbist_fault`` with one
 stuck bit that BIST_FAIL must report, run on the routed netlist in sign-off's
-gatesim check, which passed in run signoff-10. Sign-off writes that netlist
+gatesim check, which passed in run signoff-11. Sign-off writes that netlist
 from the final DEF itself. The netlist for gate-level runs outside sign-off,
 the chip's included, is the simulation netlist of the views, ``pfu.v``,
 written from the same final layout: it has no taps, fill or decap, which have
@@ -357,7 +358,9 @@ that it is gated alike), and its scan input, output and enable into a chain
 next to it, or leaves it out of scan and says so. Every view is then written
 again from the patched database, and the chip takes new metal and via layers
 of the block's GDS. The stage was rehearsed on release 1.3's base with a
-change that keeps the logic (run record "Metal-only ECO rehearsal").
+change that keeps the logic (run record "Metal-only ECO rehearsal"). Its
+patch names release 1.3's nets and runs at that release's commit, e765621.
+Release 1.4 is a new layout with the same spare plan.
 
 Open misses
 -----------
@@ -430,7 +433,7 @@ The constraints are the project's per-mode SDC files written out on the
 final layout, so that the port budgets name the register that stands for the
 mean clock arrival and no helper script is needed to read them.
 
-In runs views-1 to views-4 and signoff-7 to signoff-10 every view
+In runs views-1 to views-4, signoff-7 to signoff-10 and views-11 every view
 passed its check and every bad input failed its check with the expected
 messages (the corner order and its bad case from run views-4 on):
 

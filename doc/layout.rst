@@ -583,8 +583,13 @@ instead of held by case analysis. Repair then sees the shift paths (a flop's
 output to the next flop's scan input) and both sides of the macro muxes, which
 the shift and mbist modes time. Held as in ``func``, hold repair left 617
 endpoints short by up to 31 ps in ``shift`` and ``mbist`` at the fast
-corner, and 73 setup misses of up to 36 ps in ``mbist``. The final report
-reads the constraints as sign-off does.
+corner, and 73 setup misses of up to 36 ps in ``mbist``. The shift mode
+times ``scan_en`` with no minimum delay, so the flow gives it an input delay
+of 0 for hold, and none for setup, which the shift mode's 10 ns period
+leaves slack to spare. Without it, one scan enable beside the ``scan_en``
+port buffer missed hold by 33 ps (run route-11a). The final report reads the
+functional constraints as sign-off does, and ``make flow-bist-select`` times
+the BIST select to every macro in ``mbist``.
 
 Every port that switches reaches the logic through a buffer, placed at the
 core edge next to its pin and kept from repair, which took some of them out
@@ -724,6 +729,15 @@ Route-10, the layout of release 1.3, is route-9 with the spare cells, which
 the final stage puts into free sites and whose tie nets it routes: every other
 cell keeps route-9's master and place, and the final report reads +14.5 ps
 setup and +5.4 ps hold. Sign-off's reading is in run record Release 1.3.
+
+Route-11, the layout of release 1.4, is made anew from synthesis for the
+partition fix, with ``scan_en`` seen by hold repair (run record Partition
+end, BIST select and scan_en). Its stages read +10.3, +5.8, -20.6 (first
+global route), +14.9, +16.1 and +16.0 ps of setup, and the final report
++16.0 ps setup and +6.6 ps hold. Its final global route leaves one gcell edge
+one track over the router's adjusted capacity, with free tracks on the layer,
+and the detailed router and the antenna check leave nothing. The picture
+below is route-11's.
 
 Route-8 ended at +7.3 ps and +9.1 ps, with its worst path on ``l2``'s table
 read, and route-7 at +6.9 ps and +6.7 ps on the grant loop. Sign-off read
@@ -867,7 +881,8 @@ The sign-off command's notes on closing a flow (``signoff help closing``)
 list traps met between a stock flow and sign-off. Those for ASAP7 and for
 every kit that bear on this flow, and where the flow meets them, as read in
 its scripts and settings on commit d26c734, and the notes on ECOs and spares
-of signoff 1.6d's corrected text, read against commit e765621:
+of signoff 1.6d's corrected text, read against commit e765621 and again
+against commit 60ca26a:
 
 =============================================== =============================================
 Note                                            In this flow
@@ -881,8 +896,9 @@ corners loaded, or with the input driving       from constraints without ``set_d
 cell in the clock arcs                          the views check holds the three views to the
                                                 order of their corners (run views-4)
 a clock gate with its enable held at 1 leaves   the flow times one set of constraints with
-its registers untimed in the flow               ``scan_en`` and ``test_mode`` free
-                                                (``free_mode_pins``)
+its registers untimed in the flow               ``scan_en``, ``test_mode`` and the BIST
+                                                selects free (``free_mode_pins``), and
+                                                ``scan_en`` with a minimum input delay of 0
 M8 and M9 carry no resistance in the platform   ``set_layer_rc`` gives them 8.4e-3 and
                                                 8.9e-3 (``upper_layer_resistance``)
 via spacing between M6 and M7 and between M8    ``add_pdn_connect -cut_pitch`` 0.078 and

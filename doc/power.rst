@@ -32,15 +32,20 @@ Netlist                         Gated registers   SLVT cells        Limits
 =============================== ================= ================= ==============
 synthesis                       17,163 of 17,654  6,809 of 56,674   95% / 28%
                                 (97.2%)           (12.0%)
+synthesis, release 1.4          17,163 of 17,654  6,315 of 56,540   95% / 28%
+                                (97.2%)           (11.2%)
 routed layout, route-9          17,164 of 17,655  18,135 of 73,683  95% / 28%
                                 (97.22%)          (24.61%)
 routed layout, route-10         17,164 of 17,749  18,135 of 75,093  95% / 28%
 (spares counted)                (96.70%)          (24.15%)
+routed layout, route-11         17,164 of 17,749  17,547 of 76,189  95% / 28%
+(spares counted)                (96.70%)          (23.03%)
 =============================== ================= ================= ==============
 
 The synthesis figures are those that synthesis prints for the netlist of
-release 1.1 and 1.2, and the routed ones those of run signoff-9's own
-checks. Route-8 had
+releases 1.1 to 1.3 and for that of release 1.4. The routed ones are those of
+the own checks of runs signoff-9 and signoff-10, and of run power-11 in the
+working tree for route-11. Route-8 had
 20.80% SLVT of 83,030 cells: route-9 has 9,350 fewer cells, most of them LVT
 hold cells, and repair after the tree set about 860 more cells to SLVT.
 
@@ -94,6 +99,22 @@ The idle window is the stretch after bring-up in which only single link
 credits arrive at the gated egresses, one every 30 to 70 cycles. The partial
 window starts 300 cycles after ``l0`` and ``fab`` begin to send to each other
 at line rate. Both are steady for their whole length.
+
+Results on the routed layout of run route-11, release 1.4 (``pfu_final.def``
+and its SPEF, run power-11 in the working tree at commit 60ca26a):
+
+============ ================= ========== ====================
+Run          Standard cells    Ratio      Limit
+============ ================= ========== ====================
+workload     66.89 mW          reference
+idle         4.49 mW           6.72%      at most 15%
+partial      31.89 mW          47.68%     at most 35%
+============ ================= ========== ====================
+
+Route-11 is a new layout from synthesis, with the partition check's end in
+8 bits and ``scan_en`` seen by hold repair (run record Partition end, BIST
+select and scan_en). Its full-load power is route-10's within 0.02 mW, and
+its idle power is 0.37 mW lower.
 
 Results on the routed layout of run route-10, release 1.3 (``pfu_final.def``
 and its SPEF, run power-10 in the working tree at commit e765621, and the own
@@ -403,9 +424,10 @@ one 2 um bin a pixel, coloured by the worst drop in the bin.
 .. image:: images/pfu_ir_map.png
    :alt: Static IR drop of VDD and VSS at 1.25 times full load
 
-The map above is route-10's (run ir-10, on the DEF and the ``workload``
-activity of run power-10), which reads 14.15 mV (2.02%) on VDD and 12.17 mV
-(1.74%) on VSS at the same pins as route-9, since the spares draw only their
+The map above is route-11's (run ir-11, on the DEF and the ``workload``
+activity of run power-11), which reads 14.27 mV (2.04%) on VDD and 12.27 mV
+(1.75%) on VSS. Route-10's (run ir-10) read 14.15 mV (2.02%) and 12.17 mV
+(1.74%) at the same pins as route-9, since the spares draw only their
 leakage. Results on the layout of run route-9 (run ir-9, on the DEF and the
 ``workload`` activity of run power-c3, the same layout as signoff-9's),
 against the earlier grids:
