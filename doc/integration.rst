@@ -1,8 +1,8 @@
 Cantan-PFU integration notes
 ============================
 
-Cantan-PFU is handed to the chip as one hardened ASAP7 block of 258.12 x
-103.41 um, with its five message ports on the north edge and AXI4-Lite,
+Cantan-PFU is handed to the chip as one hardened ASAP7 block of 258.39 x
+103.14 um, with its five message ports on the north edge and AXI4-Lite,
 clocks, resets and test pins on the south edge. It runs at 1.5 GHz (``clk``)
 and 750 MHz (``axi_clk``) at SS, 0.63 V and 100 C, and is fed from VDD and
 VSS bumps on M9. These notes give what the chip team needs to place, clock,
@@ -18,7 +18,7 @@ Pins
 ----
 
 The 2,640 message pins are on the north edge, and each port has its own fifth
-of the core width (51.19 um), west to east ``l0``, ``l1``, ``l2``, ``l3``,
+of the core width (51.25 um), west to east ``l0``, ``l1``, ``l2``, ``l3``,
 ``fab``. The rx side of a port (``P_rx_*`` and ``P_rx_crd``) is on M5 and the
 tx side (``P_tx_*`` and ``P_tx_crd``) on M7, and the two alternate pin by pin.
 Within each port, from west to east:
@@ -177,10 +177,9 @@ AXI, inputs              +428.4 / +58.4   +492.4 / +36.5   +530.9 / +25.0
 AXI, outputs             +437.3 / +95.0   +500.1 / +64.8   +535.6 / +46.7
 ======================== ================ ================ ================
 
-Slack is in ps, from the views check of route-11's views (run views-11 in the
-working tree, on the final DEF that run signoff-11 rebuilt bit for bit).
-Sign-off times the same budgets on the flat layout in every mode and corner
-(run signoff-11). Eleven inputs
+Slack is in ps, from the views check of run signoff-11 (the views of
+route-11). Sign-off times the same budgets on the flat layout in every mode and
+corner (run signoff-11). Eleven inputs
 (``s_axi_wdata[31:21]``) are read by no register and nine outputs
 (``s_axi_bresp[0]``, ``s_axi_rresp[0]``, ``s_axi_rdata[31:25]``) are tied, so
 they have no timing arc.
@@ -225,10 +224,10 @@ Macro                        Count  Each           Total
 ``fakeram7_64x21``           5      0.4 mW         2 mW
 ============================ ====== ============== ============
 
-Standard cells draw 66.9 mW at full load at the typical corner (run power-11
-on route-11; the same in releases 1.2 and 1.3, 73.1 mW in release 1.1). Sign-off's
-own power check counts the macros by their Liberty power, 187 mW of 255 mW in
-all (run signoff-10), well above the estimates.
+Standard cells draw 66.9 mW at full load at the typical corner (run signoff-11,
+own power checks; the same in releases 1.2 and 1.3, 73.1 mW in release 1.1). Sign-off's
+own power check counts the macros by their Liberty power, 187 mW of 254 mW in
+all (run signoff-11), well above the estimates.
 
 IR drop budget
 ~~~~~~~~~~~~~~
@@ -243,21 +242,21 @@ levels: the chip's share is what the block leaves.
 ================ ==================== ==================== ====================
 Rail             Block, 1.25 times    Limit                Run
 ================ ==================== ==================== ====================
-VDD              14.27 mV (2.04%)     21 mV (3%)           ir-11
-VSS              12.27 mV (1.75%)     21 mV (3%)           ir-11
+VDD              14.27 mV (2.04%)     21 mV (3%)           signoff-11
+VSS              12.27 mV (1.75%)     21 mV (3%)           signoff-11
 ================ ==================== ==================== ====================
 
 The block takes 2.04% of VDD and 1.75% of VSS, so the chip's grid and
 package have 0.96 and 1.25 points of the 3% left on the two rails. The worst
 VDD pins are in the top rows of the north band, farthest from the bumps (run
-ir-11, own IR map).
+signoff-11, own IR map).
 
 Scan
 ----
 
 Every flop outside the two reset synchronizers is a scan flop, in 16 chains
 from ``scan_in[c]`` to ``scan_out[c]``, of 1,103 to 1,104 flops each (run
-views-11, scan-final on route-11). Within a chain the flops follow their clock
+signoff-11, scan-final on route-11). Within a chain the flops follow their clock
 leaves, so that neighbours mostly share a leaf. One chain starts with the ``axi_clk`` flops and passes to the
 ``clk`` flops through one lockup latch. The scan flop has an inverting output
 only, so a chain with an odd number of flops delivers its input inverted.
@@ -365,27 +364,26 @@ Release 1.4 is a new layout with the same spare plan.
 Open misses
 -----------
 
-The block is not signed off. These misses stand on layout route-10, whose
-whole sign-off run is signoff-10 (release 1.3):
+The block is not signed off. These misses stand on layout route-11, whose
+whole sign-off run is signoff-11 (release 1.4):
 
 ===================================== ===================== ============== =============
 Target                                Result                Limit          Run
 ===================================== ===================== ============== =============
-sign-off's IR drop, VDD and VSS       4.38% and 4.14%       2.4%           signoff-10
-partial-load power ratio              47.6%                 35%            signoff-10
-full-load standard-cell power,        66.9 mW               65.8 mW        signoff-10
+sign-off's IR drop, VDD and VSS       4.54% and 4.16%       2.4%           signoff-11
+partial-load power ratio              47.7%                 35%            signoff-11
+full-load standard-cell power,        66.9 mW               65.8 mW        signoff-11
 release 1.2's aim
 ===================================== ===================== ============== =============
 
-Sign-off's drop is taken at the SRAMs' Liberty power, 187 of its 255 mW,
+Sign-off's drop is taken at the SRAMs' Liberty power, 187 of its 254 mW,
 where the requirements give 24 mW, and the own IR map at the requirements'
-load passes on both rails (2.02% and 1.74% against 3% at 1.25 times, run
-signoff-10). The partial-load ratio misses because two of five ports at line
+load passes on both rails (2.04% and 1.75% against 3% at 1.25 times, run
+signoff-11). The partial-load ratio misses because two of five ports at line
 rate already move 40% of the beats (Cantan-PFU design specification, Power).
 The full-load power fell by 8.5% from release 1.1 in release 1.2, against an
 aim of 10% (Cantan-PFU power, Full-load power recovery in release 1.2), and
-the spares of release 1.3 add 0.01 mW to it, within that release's bound of
-67.4 mW.
+stays within release 1.3's bound of 67.4 mW in release 1.4.
 
 Hand-off views
 --------------
@@ -433,7 +431,7 @@ The constraints are the project's per-mode SDC files written out on the
 final layout, so that the port budgets name the register that stands for the
 mean clock arrival and no helper script is needed to read them.
 
-In runs views-1 to views-4, signoff-7 to signoff-10 and views-11 every view
+In runs views-1 to views-4 and signoff-7 to signoff-11 every view
 passed its check and every bad input failed its check with the expected
 messages (the corner order and its bad case from run views-4 on):
 

@@ -25,19 +25,19 @@ a margin of 1.08 um on each side) has a ratio of 2.5 with the long edge
 north. The height is rounded to whole rows (0.27 um) and the width to five
 times the site (0.27 um), so that every slice starts on a site.
 
-For the netlist of route-7 and route-8:
+For the netlists of route-7 to route-10 and of route-11:
 
-=============================== ==============================
-Figure                          Value
-=============================== ==============================
-standard cells from synthesis   9,515.9 um2
-macros (20 x 8.36 x 28 um,      4,990.2 um2
+=============================== ============================== ==============================
+Figure                          Route-7 to route-10            Route-11
+=============================== ============================== ==============================
+standard cells from synthesis   9,515.9 um2                    9,498.7 um2
+macros (20 x 8.36 x 28 um,      4,990.2 um2                    4,990.2 um2
 5 x 5.51 x 11.2 um)
-core                            255.96 x 101.25 um
-die                             258.12 x 103.41 um (ratio 2.496)
-utilization at floorplan        55.97%
-slice width                     51.192 um
-=============================== ==============================
+core                            255.96 x 101.25 um             256.23 x 100.98 um
+die                             258.12 x 103.41 um (2.496)     258.39 x 103.14 um (2.505)
+utilization at floorplan        55.97%                         56.0%
+slice width                     51.192 um                      51.246 um
+=============================== ============================== ==============================
 
 The estimate in the specification (11,500 um2 of cells) would give a core of
 about 270 x 110 um. The flow follows the netlist, so the outline moves with

@@ -96,9 +96,10 @@ eco-rehearsal,e765621,sign-off --only,19.46,0,5.75,,0,12522,"rehearsal patch on 
 ir-10,e765621,own IR map,,,,,,,"make ir-map on route-10's DEF with the workload activity of power-10: 14.15 mV (2.02%) VDD at a port buffer in the top row and 12.17 mV (1.74%) VSS at 1.25 times full load, as route-9"
 signoff-10,e765621,sign-off,19.46,0,5.75,0,0,12522,"release 1.3: make signoff SIGNOFF_JOBS=7 on a clean checkout of route-10 (final DEF identical): SIGNOFF OPEN with only ir open (4.38% and 4.14%; tool rows); sign-off command about 7340 s, make signoff 143 min; own checks 10 pass (flow-spares among them) and power-ratios open (66.90 mW full load; idle 7.27%; partial 47.60%); own IR map 2.02% and 1.74%; gated 96.70% with the spare flops counted; SLVT 24.15%; 254.6 mW (187.2 SRAM Liberty); 75093 placed cells, 1410 of them spares"
 release-1.3,e765621,sign-off --release,19.46,0,5.75,0,0,12522,signoff run --release on signoff-10's build: a first start at -j 7 was killed by the out-of-memory killer after 6.5 minutes (6 checks passed); started again at -j 5 and ended after 208 minutes: SIGNOFF FAIL (27 passed; failed: ir; the two drop rows); record check agrees with signoff-10's 23 figures
-size-11,a2e5128,sign-off --only,,,,,,,"signoff run --only size on the synthesized netlist with the partition fix: 56,540 cells against the bar of 85,500 (1.5 times the planned 57,000), PASS"
+size-11,a2e5128,sign-off --only,,,,,,,"signoff run --only size on the synthesized netlist with the partition fix: 56,342 cells as sign-off counts them (buffers and ties aside; 56,540 in all) against the bar of 85,500 (1.5 times the planned 57,000), PASS"
 route-11a,a2e5128,final,12.05,0,6.09,,0,,"new layout from synthesis with the partition end in 8 bits; mbist with the select free: 1,705 macro pins timed from the select flops, +38.7 ps setup, +18.3 ps hold; shift with scan_en free: one hold miss of -33.3 ps at an SE pin beside the scan_en port buffer, which the flow did not time"
 route-11,60ca26a,final,16.03,0,6.58,1,0,,"route-11a's netlist; the flow's hold repair sees scan_en with a minimum input delay of 0; shift: no hold miss; mbist select to macros +34.19 ps setup and +26.13 ps hold (make flow-bist-select); final global route 1 track over the adjusted capacity on 1 gcell edge with free tracks, detailed route and antennas clean; 76189 cells; 4247 hold cells"
 ci-11,60ca26a,CI,16.03,0,6.58,,0,,".ci/run on a clean clone with an empty HOME: 18 of 18 steps pass in about 19 minutes; the new coverage step 94 s, flow-bist-select 17 s"
 power-11,60ca26a,own power scripts,,,,,,,"make power-ratios on route-11 in the working tree: 66.888 mW full load (bound 67.4); idle 4.492 mW, 6.72%; partial 31.890 mW, 47.68%; gated 96.70% with the spare flops counted; SLVT 23.03% of 76189 cells; 4247 hold cells"
 ir-11,60ca26a,own IR map,,,,,,,make ir-map on route-11's DEF with the workload activity of power-11: 14.27 mV (2.04%) VDD and 12.27 mV (1.75%) VSS at 1.25 times full load
+signoff-11,60ca26a,sign-off,21.0,0,6.18,1,0,12611,"release 1.4: make signoff SIGNOFF_JOBS=7 on a clean checkout of route-11 (final DEF identical): SIGNOFF OPEN with only ir open (4.54% and 4.16%; tool rows); all 60 slack items pass in func, shift (scan_en free) and mbist (select free); sign-off command 4873 s, make signoff 7729 s; own checks 11 pass (flow-bist-select among them) and power-ratios open (66.89 mW full load; idle 6.72%; partial 47.68%); own IR map 2.04% and 1.75%; gated 96.70%; SLVT 23.03%; 254.3 mW (187.3 SRAM Liberty); 76189 placed cells; 143013 timed endpoints"
