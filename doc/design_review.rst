@@ -339,7 +339,7 @@ model``.
        The first two were fixed in route-7: M5 edge straps bring every row
        end at the east and west edges within the reach, and the pin placement
        keeps off every edge strap on M5 and M7.
-     - runs/grid_strengthening.rst, ``make ir-map``, sign-off ``grid`` and
+     - run record Grid strengthening after route-4, ``make ir-map``, sign-off ``grid`` and
        ``ir``
    * - 28
      - The functional mode held each port's BIST select flop at 0 by case

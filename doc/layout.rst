@@ -465,7 +465,7 @@ places, so the overflow at this level moves with any change rather than
 standing at one fault.
 
 The grid additions of route-5 and the port buffers of route-6 brought it back
-to 8 to 9 tracks (runs/grid_strengthening.rst, Global route overflow). It sits
+to 8 to 9 tracks (run record Grid strengthening after route-4, Global route overflow). It sits
 in the channels of ``l1`` and ``l2``, on horizontal gcell edges that straddle
 the macro row's north edge or a macro's pin edge, where the macro blocks M2 and
 M4 in part of the gcell. The empty mouth rows took it from 9 to 4 tracks in a
@@ -499,7 +499,7 @@ macro edges cannot be put on gcell boundaries without moving the banks by up
 to 2.5 um. After three attempts (empty mouth rows, the wider B channel and
 the whole final route) the overflow stood at 6 tracks.
 
-Later trials (runs/overflow_trials.rst) routed route-7's design again with
+Later trials (run record Global route overflow: trials after route-7) routed route-7's design again with
 more rounds, other reserves, M6 obstructions over the banks and a share taken
 off M6 over the macros, and placed it again with the space under each table
 macro kept empty (``keep_under_tables``, off in the flow). They gave 2 to 9
@@ -514,7 +514,7 @@ tightest area was channel A of ``l2``, at 117% of what detailed routing can
 fill, with 61 registers and 57% of its area in cells. With the cell density
 inside the channels capped at 35%, global route ends with no overflow after
 the first and the final route, and 1.2% of the die stays above 100%, against
-3.4% before (runs/route_8.rst). Caps of 25% and 45% left 4 tracks each, so
+3.4% before (run record Route-8: channel density and global route overflow). Caps of 25% and 45% left 4 tracks each, so
 the figure of 0 has little margin and may move with the netlist.
 
 It moves with the repairs too. Route-9's first global route, before its

@@ -445,7 +445,7 @@ Both rails pass, VDD with a margin of 1.0 point and VSS of 1.3. Route-8 read
 6.3 mW more standard-cell power at full load, route-7 16.04 mV (2.29%) and
 12.76 mV (1.82%) (run signoff-7), and route-6 16.15 mV (2.31%) and 14.23 mV
 (2.03%) (run power-5-ir). The present grid adds four things to the rebuilt
-one (runs/grid_strengthening.rst, runs/route_7.rst): short M5 straps over the
+one (run records Grid strengthening after route-4 and Route-7: AXI reset hold-off, edge straps and global route overflow): short M5 straps over the
 channel rows that ended up to 4.5 um from a strap of their net, one more M6
 and M7 strap at each core edge for the net that lay half a pitch further in,
 M5 straps at 1.08 um over the table macros, and M5 straps at the east and

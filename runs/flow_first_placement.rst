@@ -17,7 +17,7 @@ die                            258.39 x 103.41 um (ratio 2.499)
 utilization at floorplan       55.99%
 utilization after placement    64.8% (taps, scan flops, repair)
 worst setup slack, placed      +10.2 ps (TNS 0)
-worst setup slack, global route +7.9 ps (TNS 0)
+worst setup, global route      +7.9 ps (TNS 0)
 worst hold slack, placed       -8.0 ps (ideal clocks, before the tree)
 SLVT cells after placement     23.3% (11.2% from synthesis)
 scan chains                    15 x 1,173 to 1,174 on clk, 1 x 66 on axi_clk

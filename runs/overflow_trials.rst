@@ -3,7 +3,7 @@ Global route overflow: trials after route-7
 
 Route-7, the layout of release 1.0, ends its global route with 6 tracks over
 the adjusted capacity (5 after the first route), while detailed routing is
-clean. Three attempts had taken it from 11 to 6 (runs/route_7.rst). The
+clean. Three attempts had taken it from 11 to 6 (run record Route-7: AXI reset hold-off, edge straps and global route overflow). The
 trials here looked for its cause once more and for a fourth fix. All of them
 start from route-7's saved stages, and none was taken: the release layout is
 unchanged.
@@ -75,7 +75,7 @@ and 6 at the end, as route-7. Neither change is kept.
 * Only removing the M4 and M6 reserves gives no overflow on the saved
   design. That changes only the capacity that the count is made against:
   every edge over it had free tracks before, and the detailed router already
-  closes clean with the reserves (runs/route_7.rst). Run layout-r0 took the
+  closes clean with the reserves (run record Route-7: AXI reset hold-off, edge straps and global route overflow). Run layout-r0 took the
   whole global route stage, repairs included, and the rest of the flow from
   route-7's clock tree with both reserves at 0: the first route read 0 tracks
   and the last 1, detailed routing closed clean from 7,523 violations in its
@@ -127,4 +127,4 @@ tightest area lay in channel A of ``l2``, next to the overflowing gcells over
 bank 3, and the placer had filled the channels to 38% to 72% of their area.
 With the cell density inside the channels capped at 35% for global
 placement, global route ends with no overflow after the first and the final
-route (runs/route_8.rst).
+route (run record Route-8: channel density and global route overflow).

@@ -95,7 +95,7 @@ The worst setup path is the allocator's grant loop
 hold path a scan shift step inside the ``l1`` egress pool. Against signoff-5
 setup fell from +22.0 to +13.3 ps and hold from +8.0 to +6.0 ps. The setup
 loss comes with the netlist that synthesis made after the AXI reset change
-(runs/route_7.rst, Timing), and is less than half of the margin.
+(run record Route-7: AXI reset hold-off, edge straps and global route overflow, Timing), and is less than half of the margin.
 
 Notes that the report gives and that stand as weaknesses:
 
@@ -168,9 +168,9 @@ What is open
   takes each SRAM's power from its Liberty view and cannot take the
   requirements' estimate as a macro's whole power. The own IR map stands in.
 * The partial-load power ratio, 46.41% against 35%, after three recorded
-  attempts (runs/partial_load_attempts.rst).
-* Global route overflow, 6 tracks, after three attempts (runs/route_7.rst)
-  and the trials of runs/overflow_trials.rst.
+  attempts (run record Partial-load attempts).
+* Global route overflow, 6 tracks, after three attempts (run record Route-7: AXI reset hold-off, edge straps and global route overflow)
+  and the trials of run record Global route overflow: trials after route-7.
 * Egress pool entries 5 and 6 never fill in normal operation (design review
   row 29).
 * Mutant 11 survives in sign-off and is proved equal by SBY.

@@ -3,7 +3,7 @@ Release 1.1
 
 Release 1.1 of Cantan-PFU is commit a6c17d1, layout route-8. It differs from
 release 1.0 (route-7) in the cell density cap inside the macro row's channels,
-which removed the global route overflow (runs/route_8.rst), and in one
+which removed the global route overflow (run record Route-8: channel density and global route overflow), and in one
 crossing entry of the sign-off configuration. It was built from a clean
 checkout in a fresh build folder with the installed tools alone, and the
 final DEF was the same, bit for bit, as that of route-8 in the working tree.

@@ -1,5 +1,5 @@
-Partition end, BIST select and scan_en (route-11)
-=================================================
+Partition end, BIST select and scan_en
+======================================
 
 Route-11 is a new layout from synthesis, made for one RTL change and one
 change to the constraints, so that the block is laid out once for both. We

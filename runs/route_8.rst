@@ -14,7 +14,7 @@ fill, and 3.4% of the die above 100%. Three of its six overflowing gcell
 edges lay in the column just west of that channel, over ``l2``'s bank 3,
 where M6 is the only horizontal layer. The trials before this run had looked
 at the load on M6 over the bank and at the router's capacity there
-(runs/overflow_trials.rst). The channels themselves had not been looked at:
+(run record Global route overflow: trials after route-7). The channels themselves had not been looked at:
 the placer had filled the channels to 38% to 72% of their area, with 47 to
 116 registers in each.
 

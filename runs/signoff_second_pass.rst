@@ -68,7 +68,7 @@ Diagnosis
   lost their entry, which had looked unused in run signoff-1 only because the
   shift-mode entry before it took them. The entry is restored (563eca4), and
   ``signoff run --only crossings`` on the same layout then passed.
-* ir: unchanged in cause from run signoff-1 (runs/signoff_first_pass.rst).
+* ir: unchanged in cause from run signoff-1 (run record First whole sign-off run).
 * sdc, exceptions, clocks, constrained: the audit walks every data port. On
   the placed design it takes five minutes (CI's early check), but on the
   routed design with propagated clocks it took about 3 s a port and had

@@ -24,7 +24,9 @@ command is. Release 1.4 is cut at commit 60ca26a (route-11). Its whole run
 (signoff-11, `make signoff` on a clean checkout) gave SIGNOFF OPEN, with every
 check passing in all three modes but the two sign-off IR drop rows, which are
 listed as a fault of the command, and the release run (`signoff run
-signoff/pfu.toml --release`) on the same build had passed every check that it had run but the same two rows when this was written, with the constraint audit still running (run record Release 1.4). The
+signoff/pfu.toml --release`) on the same build had passed every check that
+it had run but the same two rows when this was written, with the constraint
+audit still running (run record Release 1.4). The
 partial-load power ratio and release 1.2's full-load power aim stay missed,
 and signoff/pending lists every open row with its figure.
 
@@ -47,7 +49,8 @@ The spare cells are placed as in release 1.3: 1,410 cells in 94 clusters,
 one each of NAND2, NOR2, INV, AND2, OR2, AOI21, OAI21, XOR2, XNOR2, AO22,
 BUFx2, BUFx4f and a scan flop, with a TIEHI and a TIELO, on a 3 x 13 grid
 over each standard-cell band and at the credit counters, the allocator, the
-csr and the AXI slave (doc/specification.rst, Spare cells), put into the
+csr and the AXI slave (Cantan-PFU design specification, Spare cells), put
+into the
 free sites of the routed layout before fill. The metal-only ECO stage
 (`make flow-eco`) applies a patch of nets and pins to the final database and
 routes only what it touches. It was rehearsed on release 1.3's route-10 with
@@ -122,11 +125,11 @@ fix for design review row 29 is to be made in metal on release 1.4's spares.
   estimate as a macro's whole power, so it reads 4.54% VDD, 4.16% VSS against
   2.4%. It was tried again on route-11 with signoff 1.6d. The own IR map
   stands in and passes at the requirements' load (2.04% VDD, 1.75% VSS
-  against 3%) (doc/power.rst, Static IR drop).
+  against 3%) (Cantan-PFU power, Static IR drop).
 - The partial-load ratio is 47.68% against 35%. Two of five ports at
   line rate already move 40% of the beats, three attempts at the largest
   shares of the rest moved it by at most 0.3 points
-  (runs/partial_load_attempts.rst), and release 1.2's saving lay mostly in
+  (run record Partial-load attempts), and release 1.2's saving lay mostly in
   the slices that idle at partial load, which raised it by 1.1 points.
 - Full-load standard-cell power is 66.89 mW, within release 1.3's bound of
   67.4 mW, but above release 1.2's aim of 65.8 mW, which stays missed.
@@ -135,7 +138,7 @@ fix for design review row 29 is to be made in metal on release 1.4's spares.
   clock network and the crossbar's wires (run record Power trials on route-8).
 - The spares are not tested: their flops are tied off and on no scan chain,
   and no pattern covers their gates. A fix that uses one brings it into test
-  only as far as it wires it into a chain (doc/specification.rst, Spare
+  only as far as it wires it into a chain (Cantan-PFU design specification, Spare
   cells).
 - The bench found that egress pool entries 5 and 6 never fill in normal
   operation (design review, row 29). Its fix is to be made in metal on
