@@ -1050,24 +1050,25 @@ every run: order within a class from each ingress to each egress, pin-to-pin
 latency of uncontended messages, the credit pulse of every read, the link
 credit counts against each partition, and the register answers.
 
-=============== ==================================================================
-Run             Case
-=============== ==================================================================
-``workload``    full load, ``line_rate_pct`` (at least 99.5%) and the power window
-``idle``        links trained, credit returns only, link credits into gated
-                egresses
-``partial``     ``l0`` and ``fab`` to each other at line rate
-``mbist``       March C- on all macros, start refused mid-traffic, enable and
-                table accesses refused during BIST
-``mbist_fault`` one stuck bit, found and reported in ``BIST_FAIL``
-``resets``      each reset alone and both, mid-traffic, at minimum length, from a
-                random start, in each cycle of an AXI transfer, and an access in
-                the first cycle after each
-``config``      enable, disable and partition writes mid-traffic, re-enable with
-                beats held, partition checks
-``errors``      every drop case, ``DROP_COUNT``, ``ERR_STATUS``, credits after drops
-``starve``      one egress starved of one class's link credits, long messages
-                against one-beat traffic
-``single``      one-beat messages in one class at line rate, table access under it
-``random``      independent uniform destinations, contention and order
-=============== ==================================================================
+================= ==================================================================
+Run               Case
+================= ==================================================================
+``workload``      full load, ``line_rate_pct`` (at least 99.5%) and the power window
+``idle``          links trained, credit returns only, link credits into gated
+                  egresses
+``partial``       ``l0`` and ``fab`` to each other at line rate
+``mbist``         March C- on all macros, start refused mid-traffic, enable and
+                  table accesses refused during BIST
+``mbist_fault``   one stuck bit, found and reported in ``BIST_FAIL``
+``resets``        each reset alone and both, mid-traffic, at minimum length, from a
+                  random start, in each cycle of an AXI transfer, and an access in
+                  the first cycle after each
+``config``        enable, disable and partition writes mid-traffic, re-enable with
+                  beats held, partition checks
+``errors``        every drop case, ``DROP_COUNT``, ``ERR_STATUS``, credits after drops
+``partition_end`` partition writes whose end is 128 or more, refused
+``starve``        one egress starved of one class's link credits, long messages
+                  against one-beat traffic
+``single``        one-beat messages in one class at line rate, table access under it
+``random``        independent uniform destinations, contention and order
+================= ==================================================================
