@@ -26,13 +26,17 @@ of route-11 in the working tree. Two runs were made there, side by side:
 Run                     Verdict
 ======================= ===================================================
 signoff-11              SIGNOFF OPEN: 26 passed; open: ir
-release-1.4             no verdict yet: the same checks as signoff-11 passed
-                        but ir (failed), the constraint audit still running
+release-1.4             SIGNOFF FAIL: 27 passed; failed: ir
 ======================= ===================================================
 
 The block is therefore not signed off. Both runs fail only the two drop rows
 of ``ir``, sign-off's IR drop at its own load, which signoff/pending lists as
-a fault of the command.
+a fault of the command. The release bars allow no open row, so the release
+run reads them as failed, with the same figures (4.54% and 4.1643%). Its
+``record`` check compared 23 figures with those that signoff-11 wrote to
+runs/signoff.csv, and all agreed. It took 8,670 s at ``-j 5`` beside
+signoff-11, whose sign-off command took 4,873 s at ``-j 7``; the three modes'
+constraint audits were its longest part, ending at 8,655 s.
 
 Report of signoff-11
 --------------------

@@ -103,3 +103,5 @@ ci-11,60ca26a,CI,16.03,0,6.58,,0,,".ci/run on a clean clone with an empty HOME: 
 power-11,60ca26a,own power scripts,,,,,,,"make power-ratios on route-11 in the working tree: 66.888 mW full load (bound 67.4); idle 4.492 mW, 6.72%; partial 31.890 mW, 47.68%; gated 96.70% with the spare flops counted; SLVT 23.03% of 76189 cells; 4247 hold cells"
 ir-11,60ca26a,own IR map,,,,,,,make ir-map on route-11's DEF with the workload activity of power-11: 14.27 mV (2.04%) VDD and 12.27 mV (1.75%) VSS at 1.25 times full load
 signoff-11,60ca26a,sign-off,21.0,0,6.18,1,0,12611,"release 1.4: make signoff SIGNOFF_JOBS=7 on a clean checkout of route-11 (final DEF identical): SIGNOFF OPEN with only ir open (4.54% and 4.16%; tool rows); all 60 slack items pass in func, shift (scan_en free) and mbist (select free); sign-off command 4873 s, make signoff 7729 s; own checks 11 pass (flow-bist-select among them) and power-ratios open (66.89 mW full load; idle 6.72%; partial 47.68%); own IR map 2.04% and 1.75%; gated 96.70%; SLVT 23.03%; 254.3 mW (187.3 SRAM Liberty); 76189 placed cells; 143013 timed endpoints"
+release-1.4,60ca26a,sign-off --release,21.0,0,6.18,1,0,12611,"signoff run --release -j 5 on signoff-11's build, side by side with it: SIGNOFF FAIL (27 passed; failed: ir, the two drop rows, 4.54% and 4.1643%); record check agrees with signoff-11's 23 figures; 8670 s"
+ci-12,5ec8f66,CI,16.03,0,6.58,,0,,.ci/run on a clean clone of release 1.4's record commit with an empty HOME: 18 of 18 steps pass in 966 s

@@ -24,9 +24,9 @@ command is. Release 1.4 is cut at commit 60ca26a (route-11). Its whole run
 (signoff-11, `make signoff` on a clean checkout) gave SIGNOFF OPEN, with every
 check passing in all three modes but the two sign-off IR drop rows, which are
 listed as a fault of the command, and the release run (`signoff run
-signoff/pfu.toml --release`) on the same build had passed every check that
-it had run but the same two rows when this was written, with the constraint
-audit still running (run record Release 1.4). The
+signoff/pfu.toml --release`, run release-1.4) gave SIGNOFF FAIL on the same
+two rows, since the release bars allow nothing open, with its record check
+agreeing on all 23 figures (run record Release 1.4). The
 partial-load power ratio and release 1.2's full-load power aim stay missed,
 and signoff/pending lists every open row with its figure.
 
