@@ -105,3 +105,4 @@ ir-11,60ca26a,own IR map,,,,,,,make ir-map on route-11's DEF with the workload a
 signoff-11,60ca26a,sign-off,21.0,0,6.18,1,0,12611,"release 1.4: make signoff SIGNOFF_JOBS=7 on a clean checkout of route-11 (final DEF identical): SIGNOFF OPEN with only ir open (4.54% and 4.16%; tool rows); all 60 slack items pass in func, shift (scan_en free) and mbist (select free); sign-off command 4873 s, make signoff 7729 s; own checks 11 pass (flow-bist-select among them) and power-ratios open (66.89 mW full load; idle 6.72%; partial 47.68%); own IR map 2.04% and 1.75%; gated 96.70%; SLVT 23.03%; 254.3 mW (187.3 SRAM Liberty); 76189 placed cells; 143013 timed endpoints"
 release-1.4,60ca26a,sign-off --release,21.0,0,6.18,1,0,12611,"signoff run --release -j 5 on signoff-11's build, side by side with it: SIGNOFF FAIL (27 passed; failed: ir, the two drop rows, 4.54% and 4.1643%); record check agrees with signoff-11's 23 figures; 8670 s"
 ci-12,5ec8f66,CI,16.03,0,6.58,,0,,.ci/run on a clean clone of release 1.4's record commit with an empty HOME: 18 of 18 steps pass in 966 s
+ci-13,1b06d79,CI,16.03,0,6.58,,0,,".ci/run on a clean clone of the head with release 1.4's records, with an empty HOME: 18 of 18 steps pass in 976 s"
